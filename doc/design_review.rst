@@ -1,0 +1,126 @@
+=============
+Design review
+=============
+
+Oristano-CLU finds topological cell clusters in one slice of the trigger processor, one region every 96
+cycles at 850 MHz on ASAP7. Its plan (Oristano-CLU architecture) was reviewed against the requirements
+before design work, by working concrete cases through it and recomputing its budgets. Rows R1 to R10 are
+the faults found there (Design review of the plan, sections Serious and Minor), with the fix now in the
+specification. Rows D1 and D2 are places where this project departs from the plan's wording. A row stays
+open until the test or run that covers it exists in the project and passes.
+
+Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test is ``tests/array``
+(``make test-array``), and run records are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 27 27 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Region B comes 96 cycles after region A with its largest seed in beat 0. B's sorter inserts start
+       while A is still summed, so A's records take B's seed positions and converged bit.
+     - serious
+     - Seed positions, region number, energy memory and converged bit (and the iteration after the late
+       change) are copied into the summer's region context at the snapshot. Records are built only from
+       it.
+     - ``+test=clusters`` (two regions 96 cycles apart with different seeds and convergence, every field)
+       on the RTL and both revisions' netlists, and ``+test=workload``
+     - open
+   * - R2
+     - After the late change a region that converges at iteration 3 closes the array's gates until the
+       next load, so the snapshot gets no clock edge and the summer uses the last region's labels.
+     - serious
+     - The snapshot registers have their own tile gates in the base, enabled only by the snapshot strobe.
+     - ``tests/array`` on the late-change revision (every snapshot label equals its label after each
+       snapshot), ``+test=clusters`` on that revision, and equal records from both revisions in
+       ``+test=workload`` but for the iteration
+     - open
+   * - R3
+     - All-clear is already 1 when the window opens (a last rank-load cycle that changes nothing, or flags
+       left clear by the last region). The late change closes the gates after one iteration, and grow
+       cells two steps from a seed stay unlabelled.
+     - serious
+     - The rank load sets every changed flag, so all-clear counts only the window's own iterations. This is
+       in the base.
+     - ``tests/array`` on both revisions with 0, 5, 12, 13 and 16 seeds and after a converged region,
+       against the model on every cycle
+     - open
+   * - R4
+     - ``rst_n`` is low for 3 to 4 ``clk`` cycles between two ``pclk`` edges while an access waits. The
+       bridge never sees it, the core waits for the request to fall, and ``pready`` never rises.
+     - serious
+     - The core drives a ready level, 0 from any core reset until it has seen the request low. The bridge
+       ends a waiting access with ``pslverr`` while it is 0 and drops the request.
+     - ``+test=core_reset`` (pulses of 1 to 12 ``clk`` cycles at phases across a ``pclk`` period during a
+       waiting read and a waiting write, then an access right after the reset)
+     - open
+   * - R5
+     - ``presetn`` pulses while a table command waits for its table. The bridge starts an ID read, then the
+       core carries out the old command and acknowledges, so the ID read returns the wrong data.
+     - serious
+     - The core abandons an access that it has not acknowledged when the request falls. After its reset
+       the bridge starts nothing until it holds real samples of ready high and acknowledge low.
+     - ``+test=apb_reset`` (a table command during its table's ingest, a one-cycle ``presetn`` pulse, then
+       an ID read and a ``NEIGHBOR_MODE`` write and read)
+     - open
+   * - R6
+     - A first beat for region 5 comes at beat 30 of region 2 with no gap. Region 5 is dropped, and region
+       2 takes its beats as its own cells.
+     - serious
+     - A first beat inside an open region aborts it and is then judged as a new first beat. A dropped
+       region's beats are tracked, and stray beats have their own counter.
+     - ``+test=stream_errors`` (no records for either region, aborted and dropped one higher each, stray
+       unchanged)
+     - open
+   * - R7
+     - Row count and die were set from pre-tree figures. Scan hold, SRAM hold, the tree and repair add
+       2,800 to 4,200 cells (8 to 24% of area), and a 219 x 169 um die would reach 53 to 58%.
+     - serious
+     - Growth is projected for each unit at first placement, ``ETA_ROWS`` is confirmed on the first routed
+       run, and the outline comes from routed area (about 227 x 175 um).
+     - ``runs/placement.rst`` and ``runs/route.rst`` (placed cells and utilization after placement and
+       after routing)
+     - open
+   * - R8
+     - Hold buffers for the table inputs do not fit a 12 um channel (about 2,600 for a facing pair's 528
+       inputs).
+     - minor
+     - Write data is held once per bit at the root of the write bus, address and enable registers stand
+       about 30 um from the pins, channels are about 16 um with halos of at most 1 um.
+     - ``runs/route.rst`` (hold buffers and density per channel, overflow at the channel mouths, FF hold at
+       every table input)
+     - open
+   * - R9
+     - A bridge that leaves idle only on ``psel`` with ``penable`` low misses the first access after
+       ``presetn`` rises.
+     - minor
+     - The bridge starts on ``psel`` at either level of ``penable``.
+     - ``+test=apb_reset`` (an access in the first ``pclk`` cycle after ``presetn`` rises)
+     - open
+   * - R10
+     - Below 8 rows, a source that sends 64 beats a region raises stray-beat errors.
+     - minor
+     - A region is 8 x ``ETA_ROWS`` beats, as the specification states.
+     - ``+test=workload`` at the chosen ``ETA_ROWS`` (every error count stays 0)
+     - open
+   * - D1
+     - The plan also holds the ready level low while the core holds an access it has not acknowledged. A
+       table command that waits for the classifier would then always end with ``pslverr``.
+     - serious
+     - Ready is 0 only from a core reset until the core has seen the request low.
+     - ``+test=contention`` (table commands during their table's ingest end without ``pslverr``) and
+       ``+test=core_reset``
+     - open
+   * - D2
+     - The plan gives the record time only as about 180 cycles, so neither the record cycle nor the latency
+       can be checked exactly.
+     - minor
+     - Record j leaves in cycle B + 104 + j, a latency of B + 103 + n cycles for n records.
+     - ``+test=workload`` (latency and region interval) and ``+test=clusters`` (the cycle of every record)
+     - open

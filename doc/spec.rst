@@ -1,0 +1,699 @@
+==========================
+Oristano-CLU specification
+==========================
+
+Oristano-CLU is the topological cell clusterer of one slice of the trigger processor. It takes the
+calorimeter cells of one region at a time from the router, marks seed and growth cells against a noise
+table, grows labelled clusters over a fixed window of 20 iterations and sends up to 16 cluster records
+per region to the merger. It is one flat block, ``clu``, on ASAP7 at 850 MHz, with about 50,000 placed
+cells and ten SRAM macros. Each slice serves eight fixed regions in turn, and the block accepts a new
+region every 96 cycles.
+
+This document is the specification. The ports, registers and their timing are in the Oristano-CLU
+interface document, and the faults found in the plan with their tests are in the design review table.
+
+.. contents::
+   :local:
+   :depth: 1
+
+
+Parameters
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``ETA_ROWS`` (R)
+     - 8
+     - eta rows per region, a parameter of ``clu``; 6, 7 and 8 are supported
+   * - ``PHI_BINS``
+     - 32
+     - phi bins per row, fixed
+   * - ``BOUNDARY_ROW``
+     - R / 2, rounded down
+     - the row just above the granularity change
+   * - cells per region
+     - 32 R
+     - 256 at R = 8
+   * - beats per region (B)
+     - 8 R
+     - 64 at R = 8
+
+``ETA_ROWS`` is the one parameter that moves the size. It is planned at 8 and will be chosen in 6 to 8
+after trial synthesis, as the value whose routed block comes nearest 50,000 placed cells. One eta row
+accounts for about 5,300 cells. The first placement gives the count, the growth to routing (scan hold
+buffers, SRAM input hold, the clock tree and repair) is projected for each unit, and the first routed run
+confirms the value before RTL freeze. Every figure below that depends on R is given as a formula, with its
+value at R = 8.
+
+
+Region and data format
+======================
+
+A region is R eta rows by 32 phi bins. Phi wraps around (bin 31 is next to bin 0), eta does not. A cell is
+numbered ``c = 32*eta + phi``.
+
+A region arrives as B beats on consecutive cycles. Beat ``b`` carries cells ``4b`` to ``4b+3``, which are
+the cells of row ``b / 8`` at phi ``4*(b mod 8)`` to ``4*(b mod 8) + 3``. Lane ``k`` of ``cell_data`` is
+bits ``16k+15 : 16k`` and holds cell ``4b+k``:
+
+* bits ``16k+15 : 16k+14``, the gain (0 to 3)
+* bits ``16k+13 : 16k``, the energy E, 14-bit two's complement
+
+Each cell has a 2-bit class and a 5-bit label. Labels 0 to 15 are seed ranks, and label 31 means that the
+cell belongs to no cluster.
+
+
+Classification
+==============
+
+Sigma is the 16-bit unsigned table entry for the cell's gain. The classifier compares at full width, so no
+comparison can overflow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Class
+     - Code
+     - Condition
+   * - seed
+     - 2
+     - E > 0 and E > 4 sigma
+   * - grow
+     - 1
+     - \|E\| > 2 sigma, and not a seed
+   * - other
+     - 0
+     - all other cells
+
+Both comparisons are strict. Code 3 is never written.
+
+
+Noise tables
+============
+
+There are eight noise tables, each a 64-word by 256-bit SRAM (``fakeram7_64x256``). Table ``t`` serves the
+regions whose ``cell_region`` is ``t``. Word ``w`` holds the sigmas of the four cells of beat ``w``, for
+all four gains. The sigma of lane ``k`` at gain ``g`` is word bits ``64k + 16g + 15 : 64k + 16g``. Words B
+to 63 exist below 8 rows but are never read by the classifier.
+
+The tables are loaded over APB through the staging word and the table command (interface document,
+section APB registers). They are not reset. Their contents survive a reset of either clock domain and a
+scan shift.
+
+
+Seed sorter
+===========
+
+The sorter keeps the 16 seeds of highest energy. Seeds of equal energy are ordered by cell index, the lower
+index first. The seed in place ``i`` of that order gets label ``i``, so label 0 is the most energetic seed.
+A region with fewer than 16 seeds uses labels 0 to n-1. Seeds beyond the sixteenth keep class seed and
+label 31, so they carry labels in the window but start no cluster.
+
+
+Label array
+===========
+
+The array holds the class, label and changed flag of every cell, and a snapshot copy of each label. A
+class write sets the four cells of one beat to their class, label 31 and flag 0.
+
+Neighbours
+----------
+
+The neighbours of cell (eta ``e``, phi ``p``) are the eight cells around it, with phi taken modulo 32:
+
+* in row ``e``, phi ``p-1`` and ``p+1``
+* in row ``e+1``, phi ``p-1``, ``p`` and ``p+1``, when ``e < R-1``
+* in row ``e-1``, phi ``p-1``, ``p`` and ``p+1``, when ``e > 0``
+
+Row 0 has no neighbours below it and row R-1 none above it. The granularity change lies between rows
+``BOUNDARY_ROW-1`` and ``BOUNDARY_ROW``, and each of these two rows has a setting bit in ``NEIGHBOR_MODE``:
+
+* bit 0 set: a cell of row ``BOUNDARY_ROW-1`` takes its three neighbours in row ``BOUNDARY_ROW`` at phi
+  ``p-2``, ``p`` and ``p+2``
+* bit 1 set: a cell of row ``BOUNDARY_ROW`` takes its three neighbours in row ``BOUNDARY_ROW-1`` at phi
+  ``p-2``, ``p`` and ``p+2``
+
+Neighbours in the cell's own row and in its other adjacent row do not change. The two bits are
+independent, so the relation need not be symmetric. With only bit 0 set, cell (``BOUNDARY_ROW-1``, 4)
+looks at (``BOUNDARY_ROW``, 6), while that cell looks at phi 5, 6 and 7 of the row below.
+
+A neighbour counts when its class is seed or grow. Cells of class other never count.
+
+Rank load
+---------
+
+The rank load writes the sorter's labels into the array, four ranks a cycle over four cycles (ranks 0 to 3
+first). Each valid lane writes its label into the label of the cell that holds that seed. Every cycle of
+the rank load also sets every changed flag to 1, whatever it writes.
+
+Window
+------
+
+The window is 20 cycles, one iteration a cycle. In each iteration every cell, of any class, takes the
+smallest of its own label and the labels of its counting neighbours. Touching clusters merge into the
+smaller label, and cells of class other join the cluster next to them as boundary cells without passing
+the label on. The changed flag of a cell is set when its label changed in that iteration and cleared
+otherwise.
+
+Restructuring the minimum for timing is allowed only if it is cycle-exact, so that every label, class and
+flag of the array equals the reference model's after every cycle. The array test (``tests/array``) checks
+this, and each restructuring has its own note that says why it is cycle-exact.
+
+All-clear and converged bit
+---------------------------
+
+All-clear is the registered NOR of every changed flag, one cycle after the flags. Because the rank load
+sets every flag, all-clear is 0 from the rank load until an iteration of this window changes nothing. It
+can never be left over from the last region or from a rank load that changed no label.
+
+The converged bit of a region is all-clear after the flags of the 20th iteration have been reduced. It is 1
+when some iteration of the window changed nothing, since the labels cannot move after that. A region whose
+converged bit is 0 increments ``CNT_NOCONV`` and sets ``STATUS.NOCONV``.
+
+Window length
+-------------
+
+In a region, any cell is at most ``max(R-1, 16) = 16`` steps from any other along neighbours, so 20
+iterations cover a compact cluster anywhere in the region with four iterations to spare for paths that
+bend around cells of class other. A longer window is limited by the region interval. The snapshot comes in
+cycle ``B + 13 + W`` for a window of W iterations, and it must come before the next region's first class
+write in cycle 102, so W can be at most ``88 - B``, which is 24 at R = 8. The latency limit would allow 29.
+Clusters that need more than 20 iterations show as regions that did not converge.
+
+Snapshot and region context
+---------------------------
+
+The records of a region leave long after the next region has started, so nothing that they use may live in
+a unit that the next region rewrites. In one cycle at the end of the window (the snapshot), every label is
+copied into its snapshot register, and the summer copies into its region context:
+
+* the cell index of each of the 16 seeds and whether it is valid
+* the region number (``cell_region`` of the first beat)
+* the energy memory and half that hold the region
+* the converged bit (and, after the late change, the iteration)
+
+Records are built only from the snapshot labels, the region context and the energy memory. The snapshot
+registers have clock gates of their own, enabled only by the snapshot strobe.
+
+
+Summer and records
+==================
+
+The two energy memories (``fakeram7_128x64``) take one beat a word during ingest. Even and odd accepted
+regions use different memories, and address bit 6 is bit 1 of the accepted-region count, so each memory
+holds the last two regions that used it. After the snapshot the summer reads the region back, one beat (four
+cells) a cycle, and adds each cell to the sums of the label that it holds in the snapshot.
+
+For each label L from 0 to 15 that at least one cell holds at the end of the window, one record is sent,
+in ascending label order. The sums run over the cells that hold L. The seed of L is the cell into which
+rank L was loaded, even when that cell itself ended with a smaller label. Offsets are
+
+* ``deta = eta - eta_seed``, from -7 to 7
+* ``dphi = ((phi - phi_seed + 16) mod 32) - 16``, from -16 to 15
+
+Record layout
+-------------
+
+``rec_data``, least significant bit first. Signed fields are two's complement, and every sum is exact (the
+widths hold 256 cells at the extreme energies, 105 bits in all).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 10 58
+
+   * - Bits
+     - Field
+     - Width
+     - Content
+   * - 4:0
+     - iteration
+     - 5
+     - 0 in the base revision (see Late change)
+   * - 5
+     - converged
+     - 1
+     - converged bit of the region
+   * - 32:6
+     - phi sum
+     - 27, signed
+     - sum of E times dphi
+   * - 58:33
+     - eta sum
+     - 26, signed
+     - sum of E times deta
+   * - 80:59
+     - energy sum
+     - 22, signed
+     - sum of E
+   * - 89:81
+     - cell count
+     - 9
+     - number of cells that hold the label
+   * - 94:90
+     - seed phi
+     - 5
+     - phi of the seed of the label
+   * - 97:95
+     - seed eta
+     - 3
+     - eta of the seed of the label
+   * - 101:98
+     - label
+     - 4
+     - L
+   * - 104:102
+     - region
+     - 3
+     - region number from the region context
+   * - 127:105
+     - zero
+     - 23
+     - always 0
+
+A region in which no cell holds a label from 0 to 15 sends no record.
+
+
+Schedule and latency
+====================
+
+Cycle 0 is the cycle in which beat 0 of a region is on the pins. The table gives the nominal schedule at
+R = 8, with the general form where it depends on B. Only the beat and record rows bind the RTL at the
+ports. Inside, the steps may move as long as the snapshot of a region comes before the next region's first
+class write and first sorter insert, and nothing that a region's records use is rewritten by the next
+region before its last record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Step
+     - Cycles (general)
+     - Cycles at R = 8
+     - Length
+   * - beats on the pins
+     - 0 to B-1
+     - 0 to 63
+     - B
+   * - input register and framing, beat b
+     - b+1
+     - 1 to 64
+     - 1 each
+   * - table address, macro read, gain select, table select, beat b
+     - b+2 to b+4
+     - 2 to 67
+     - 3 each
+   * - compare and class register, beat b
+     - b+5
+     - 5 to 68
+     - 1 each
+   * - class write, energy write and sorter insert, beat b
+     - b+6
+     - 6 to 69
+     - 1 each
+   * - last sorter merge
+     - B+6 to B+7
+     - 70 to 71
+     - 2
+   * - rank load
+     - B+8 to B+11
+     - 72 to 75
+     - 4
+   * - window, 20 iterations
+     - B+12 to B+31
+     - 76 to 95
+     - 20
+   * - all-clear of the 20th iteration
+     - B+32
+     - 96
+     - 1
+   * - snapshot and region context
+     - B+33
+     - 97
+     - 1
+   * - summer read, one beat a cycle
+     - B+34 to 2B+33
+     - 98 to 161
+     - B
+   * - summer pipeline (label select, seed offsets, products, accumulate)
+     - 2B+34 to B+102
+     - 162 to 166
+     - 5 at R = 8
+   * - record build and output register
+     - B+103
+     - 167
+     - 1
+   * - record j on the pins
+     - B+104+j
+     - 168 to 183
+     - n
+
+Record j of a region (j from 0) is on the pins in cycle ``B + 104 + j``, on consecutive cycles, with
+``rec_last`` on the last one. Below 8 rows the summer finishes its read earlier and holds its sums until
+cycle B+103, so the record cycle keeps this form for every R.
+
+Latency
+-------
+
+The latency, from the cycle of the first beat to the cycle of the last record, is ``B + 103 + n`` cycles
+for a region with n records. The longest is 183 cycles at R = 8 with 16 records, against the limit of 192,
+which leaves 9 cycles. At R = 8 the cycles from the first beat to the last record, both included, add up as
+64 beats, 6 from the last beat to its class write, 2 for the sorter, 4 for the rank load, 20 for the
+window, 2 for the all-clear and snapshot, 64 for the summer read, 6 for the summer pipeline and the output
+register, and 16 records, 184 in all.
+
+The bench measures it in the workload run as ``latency_cycles`` (the largest value over the run's regions),
+and the sustained region interval as ``region_interval_cycles``.
+
+Throughput
+----------
+
+Regions may start every 96 cycles, and the block sustains that rate with no loss. Each unit finishes its
+part of a region inside that interval:
+
+* the classifier is done with the region's last beat in cycle B+5 (69)
+* the array is busy from the first class write to the snapshot, cycles 6 to B+33 (92 cycles), and the next
+  region's first class write comes in cycle 102
+* the sorter holds its list from cycle 6 until the context copy in cycle B+33, and the next region's first
+  insert comes in cycle 102
+* the summer is busy from cycle B+34 to the last record, 86 cycles at R = 8, and the next region's read
+  starts in cycle B+130
+* a region's energy memory is next written by the region after next, from cycle 198 on, after the read has
+  ended in cycle 2B+33
+
+
+Cell stream rules and errors
+============================
+
+There is no backpressure on either stream. A beat is a cycle with ``cell_valid`` high, and a first beat is
+a beat with ``cell_first`` high. ``cell_region`` is read only on a first beat, and every other input is
+ignored in a cycle with ``cell_valid`` low.
+
+A first beat is accepted when ``CTRL.ENABLE`` is 1 and it comes at least 96 cycles after the last accepted
+first beat, or is the first since the core reset. An accepted region then expects B beats, its first beat
+included, on consecutive cycles. Its region number, ``NEIGHBOR_MODE`` and energy memory are taken at that
+point, so a later write to ``NEIGHBOR_MODE`` applies from the next accepted region. ``CTRL.ENABLE`` is only
+looked at for first beats, so clearing it lets an open region finish and send its records.
+
+A region is 8 R beats long (48 at 6 rows, 56 at 7, 64 at 8). A source that sends 64 beats at fewer rows
+gets stray-beat errors.
+
+The errors, each with its own counter and status bit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Error
+     - Case
+     - Effect
+   * - abort (gap)
+     - a cycle without ``cell_valid`` while an accepted region has beats to come
+     - the region sends no record, ``CNT_ABORTED`` + 1, ``STATUS.ABORT``
+   * - abort (first beat inside a region)
+     - a first beat while an accepted region has beats to come
+     - the open region is aborted as above, and the new first beat is then judged on its own
+   * - drop
+     - a first beat with ``CTRL.ENABLE`` = 0, or less than 96 cycles after the last accepted one
+     - the region and its beats are ignored, ``CNT_DROPPED`` + 1, ``STATUS.DROP``
+   * - stray beat
+     - a beat that is not a first beat, with no open or dropped region to belong to
+     - the beat is ignored, ``CNT_STRAY`` + 1, ``STATUS.STRAY``
+   * - not converged
+     - a region whose converged bit is 0
+     - records are sent, ``CNT_NOCONV`` + 1, ``STATUS.NOCONV``
+
+Further rules:
+
+* A first beat inside an open region always comes less than 96 cycles after that region's first beat, so it
+  is always dropped after the abort. Its beats are tracked as a dropped region.
+* A dropped region's beats are tracked like an accepted region's, B beats on consecutive cycles, and are not
+  counted as stray. A gap ends the tracking without an error, and a first beat ends it and is judged.
+* After an abort by a gap, the rest of the aborted region's beats are stray beats, one count each.
+* An aborted region was accepted. It is counted in ``CNT_ACCEPTED`` and its first beat starts the 96-cycle
+  spacing.
+* A cycle can raise several errors (an abort and a drop from one first beat, or any error with a not
+  converged region). Each is counted once, and a counter never counts more than one a cycle.
+
+
+Resets
+======
+
+Each clock domain has its own reset, ``rst_n`` for the core and ``presetn`` for the APB bridge. Each enters
+through its own two-flop reset synchronizer and acts synchronously. There is no asynchronous reset in the
+block, because the ASAP7 library has no scan flop with one. Every flop has a synchronous reset or none.
+The exact cycles at the ports are in the interface document, section Resets.
+
+A core reset alone:
+
+* the cell stream accepts nothing and ``rec_valid`` stays low while it lasts
+* regions in flight are lost and send no records
+* every core register, counters included, returns to its reset value, so ``CTRL.ENABLE`` is 0 afterwards
+* the noise tables keep their contents
+* the core drives its ready level to the bridge low until it has seen the bridge's request low. The bridge
+  ends an access that is waiting, or a new one, with ``pslverr`` while that level is low, and the core
+  starts no access while it is low.
+
+An APB reset alone:
+
+* the bridge returns to idle and holds ``pready`` low, and the core runs on with the streams undisturbed
+* the core abandons an access that it has not acknowledged, so a table command that was waiting for its
+  table is never carried out
+* after the reset the bridge starts no request until its synchronizers hold real samples of the core's
+  ready level (high) and acknowledge (low). An access that comes in the meantime waits and is then served.
+
+
+Modes and scan
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Mode
+     - clk
+     - pclk
+     - Conditions
+   * - func
+     - 1.176 ns
+     - 10 ns
+     - ``scan_en`` = 0 (case analysis)
+   * - scan_shift
+     - 10 ns
+     - 10 ns
+     - ``scan_en`` = 1, every clock gate open, SRAM ``ce_in`` and ``we_in`` forced to 0
+
+``scan_en`` is static in each mode. In the block it drives the test enable of every clock gate
+(``clu_clock_gate``), and the SRAM wrappers force ``ce_in`` and ``we_in`` to 0 while it is high, so a shift
+never reads or writes a table. A capture cycle is a func cycle.
+
+Scan is full, in 16 chains of at most 500 flops. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``.
+Chains 0 to 14 hold the flops on ``clk`` and chain 15 those on ``pclk``, and no chain mixes clocks. The RTL
+leaves ``scan_in`` unused and ties ``scan_out`` to 0, and the layout flow swaps in scan flops after the
+floorplan and stitches the chains by location after the first global placement.
+
+The chain count follows from the flop count. We expect about 6,300 flops: 3,328 in the label array (13 a
+cell), 1,344 in the 16 accumulators (84 bits each), 256 in the staging word, and the rest in the input
+pipeline, sorter, region context, registers and bridge. The bridge and its synchronizers put about 100 on
+``pclk``, which gives chain 15. The other 6,200 need at least 13 chains of 500. With 15 they average about
+415, which leaves about 1,300 places for growth at trial synthesis and for the late change's flops, and
+keeps a shift load at 5 us (500 cycles at 100 MHz).
+
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Clock
+     - Period
+     - Notes
+   * - ``clk``
+     - 1.176 ns
+     - core clock, 850 MHz; enters at the north-east corner
+   * - ``pclk``
+     - 10 ns
+     - APB clock, 100 MHz; asynchronous to ``clk`` in both modes
+
+Setup and hold are closed at SS, 0.63 V, 100 C with 5% OCV derates, and hold is closed at FF as well.
+Clock uncertainty is 35 ps for setup and 10 ps for hold. The clock tree of each clock keeps insertion delay at
+most 350 ps and skew at most 80 ps, at every sink and macros included. The insertion cap keeps the block
+matched to the router and the merger.
+
+The ``clk`` tree enters at the north-east corner, runs a trunk to the centre of the label array and then
+west along the band (see Floorplan). The array hangs a balanced subtree under its tile clock gates, so that
+neighbouring tiles see almost the same arrival and the short neighbour paths of the window meet hold. The
+insertion from the corner is estimated at about 300 ps and the nine-input label minimum at about 1,115 of
+the 1,176 ps in LVT, so both are the first items checked on the trial netlist.
+
+Clock gates
+-----------
+
+All clock gating is in the label array, through ``clu_clock_gate`` (the kit's ``ICGx2_ASAP7_75t_R``, with
+``scan_en`` on its test enable). The cells of a row are grouped in tiles of eight adjacent folded columns
+(see Label array placement), which are the cells of beats ``8e + t`` and ``8e + 7 - t`` of row ``e``. Each
+tile has two gates:
+
+* the label, class and flag gate, enabled by a class write to either of its beats, the rank load, the
+  window, or the core reset (so that the synchronous reset reaches the flags)
+* the snapshot gate, enabled only by the snapshot strobe
+
+Clock-domain crossings
+----------------------
+
+``rst_n`` and ``presetn`` are asynchronous inputs. Each reaches only the first stage of its reset
+synchronizer. Between the clocks, single bits cross through two-flop synchronizers (``clu_sync``): the
+bridge's request into the core, and the core's acknowledge and ready level into the bridge. Multi-bit values
+cross only as data held stable while the level that qualifies them is up: address, write flag and write data
+with the request, and read data and error with the acknowledge. Every crossing path, the resets included,
+is bounded at one ``clk`` period (1.176 ns) of data path delay, with no hold check.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle 1.3 wide by 1 tall at 52% utilization, macros included. The first estimate is
+7,400 um² of routed standard cells and taps (scan flops, clock tree, hold buffers and repair included) and
+13,170 um² of macros:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Item
+     - Area
+   * - routed cells and taps
+     - 7,400 um²
+   * - 8 noise tables, 33.25 x 46.8 um each
+     - 12,449 um²
+   * - 2 energy memories, 16.72 x 21.6 um each
+     - 722 um²
+   * - total
+     - 20,571 um²
+   * - core at 52%, 20,571 / 0.52
+     - 39,560 um²
+   * - height, sqrt(39,560 / 1.3)
+     - 174.4 um
+   * - width, 1.3 x 174.4
+     - 226.8 um
+
+The core is therefore about 227 by 175 um (39,725 um², 51.8%). The first floorplans use this estimate. The
+outline is fixed at RTL freeze from the area of the first routed run, and joins the specification's limits
+then.
+
+Cell area grows by 8 to 24% from the placed scan netlist to the routed block. Until the first routed run
+measures it, the placed design before the clock tree is held to at most 50.4% utilization in this outline,
+which is what 8% growth (the least expected) brings to 52%.
+
+Macros
+------
+
+The fakeram pins all lie on one vertical edge in M4, so macros take only R0, MY, MX or R180. In the
+``fakeram7_64x256`` the read data pins are at the bottom of that edge and the address and control pins at
+the top.
+
+* The eight tables stand in two rows of two facing pairs in the west 170 um, one row flush with the north
+  edge and one with the south edge. North row, west to east: MY, R0, MY, R0. South row: R180, MX, R180, MX.
+  Each pair has its pins on a channel of about 16 um between the two macros, and the read data pins face
+  the band between the rows.
+* A pair is 33.25 + 16 + 33.25 = 82.5 um wide, so two pairs with their halos take about 167 of the 170 um.
+  The two rows take 93.6 um of the height and leave a band of about 80 um between them.
+* Halos are at most 1 um.
+* Each channel holds the gain select of its two tables and their part of the AND-OR table select. The
+  tables need about 50 ps of hold at their inputs. Write data is held once per bit at the root of the
+  write bus in the band, not at each of the 2,048 ``wd_in`` pins, and the address, enable and write-enable
+  registers stand about 30 um from the pins, so the channels do not fill with hold buffers.
+* The two energy memories stand beside the summer in the east 57 um, with their pins toward it.
+
+Data flow and pins
+------------------
+
+The band between the table rows carries the data west to east: the input registers and classifier at the
+west edge, then the sorter, the APB registers and the staging word, then the label array, then the summer
+with the energy memories, and the record registers at the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Edge
+     - Ports
+     - Pins
+   * - west, in the band
+     - cell stream
+     - 69
+   * - east
+     - record stream
+     - 130
+   * - south
+     - APB (``pclk`` and ``presetn`` included) and scan
+     - 116
+   * - north, at the east end
+     - ``clk``, ``rst_n``
+     - 2
+
+West and east pins are on M4, north and south pins on M5.
+
+Label array placement
+---------------------
+
+The array is placed by script as a grid of tiles, found by the instance names ``g_eta[e].g_phi[p].u_cell``
+and the tile gates. Its 32 columns are in folded phi order (0, 31, 1, 30, 2, 29, ..., 15, 16), so that every
+neighbour, the wrap from 31 to 0 and the ``p±2`` neighbours at the boundary rows included, is at most four
+columns away (two for ``p±1``). Rows run in eta order. A tile is eight adjacent columns of one row, so each
+row is four tiles wide. The array sits in the eastern part of the band, next to the summer, with the
+all-clear tree rooted at its centre.
+
+Power grid
+----------
+
+* M1 and M2 rails along the cell rows
+* M5 and M6 straps over the whole core, across the macros
+* a coarser top mesh on M8, whose straps are the block's supply pins
+* the macros join through their M4 supply pins by a macro grid
+
+Static IR drop stays within 3% of the supply on each rail (21 mV at 0.7 V), with every SRAM modeled at
+2.5 mW when active and the M8 pins as the sources. The 3% is the block's share, so the drop in the chip
+grid above those pins is not part of it.
+
+Layers and threshold voltages
+-----------------------------
+
+Signals are routed on M1 to M7. M8 carries only the supply mesh. LVT cells are unrestricted, and SLVT
+cells may be at most 32% of all cells. We expect to spend them mainly on the label minimum.
+
+
+Late change
+===========
+
+One functional ECO is approved for the second stepping, and both revisions are delivered. It changes two
+things:
+
+* The array's label, class and flag gates stay closed in every window cycle in which all-clear is 1, that
+  is from the cycle after the registered flags are all clear until the next region loads. Their enable
+  becomes a class write to the tile, the rank load, or the window and not all-clear. The enable must reach
+  every tile gate in one cycle from the all-clear root at the array centre. The snapshot gates are
+  untouched, so the snapshot still happens.
+* The record's iteration field carries the converging iteration, the number (1 to 20) of the first window
+  iteration that changed nothing, or 0 when the region did not converge. It takes a 5-bit capture
+  register and its 5-bit copy in the region context.
+
+The revision field of the ID register changes with it (interface document, section APB registers).
+
+Everything the change needs is in the base so that it stays small. The tile gates and the separate snapshot
+gates, the registered changed flags, the one-cycle all-clear tree and its rank-load qualifier, the window
+counter and the iteration field are all there, and the base drives the field with 0. Because labels do not
+move once an iteration has changed nothing, closing the gates leaves the array's contents and every record
+field other than the iteration as they are on every cycle. The clock tree stays frozen, at most 300 cells
+may be added or moved, and the new flops join existing clock leaves and scan chains. The change is a patch
+and a script on the frozen database, with its own sign-off configuration under the same limits.
