@@ -1,0 +1,23 @@
+# TESTS OF THE MODEL AND THE LABEL ARRAY
+TCLSH ?= tclsh
+VERILATOR ?= verilator
+CASES_CHECK := build/model/cases_check
+
+.PHONY: test-model test-cases test-array test-array-sim
+
+test-model:
+	$(TCLSH) tests/model/model_test.tcl
+
+# The committed cases must be exactly what the generator writes, and agree with the model.
+test-cases:
+	rm -rf $(CASES_CHECK)
+	$(TCLSH) model/gen_cases.tcl -out $(CASES_CHECK) > /dev/null
+	for case in $$(ls $(CASES_CHECK)); do diff -r tests/cases/$$case $(CASES_CHECK)/$$case || exit 1; done
+	$(TCLSH) model/clu_model.tcl tests/cases/workload tests/cases/clusters tests/cases/stream_errors
+
+test-array:
+	VERILATOR=$(VERILATOR) TCLSH=$(TCLSH) tests/array/run.sh
+
+test-array-sim:
+	$(if $(SIM),,$(error SIM is not defined, include tools/tools.mk first))
+	ARRAY_SIM="$(SIM) $(SIM_FLAGS)" TCLSH=$(TCLSH) tests/array/run.sh -sim
