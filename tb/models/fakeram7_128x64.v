@@ -1,0 +1,26 @@
+// Simulation model of the 128 x 64 single-port memory macro.
+module fakeram7_128x64 (
+    output reg  [63:0]  rd_out,
+    input  wire [6:0]   addr_in,
+    input  wire         we_in,
+    input  wire [63:0]  wd_in,
+    input  wire         clk,
+    input  wire         ce_in
+);
+
+    reg [63:0] mem [0:127];
+
+    always @(posedge clk) begin
+        if (ce_in && we_in) begin
+            mem[addr_in] <= wd_in;
+        end
+    end
+
+    // Read port holds its last word through writes and idle cycles
+    always @(posedge clk) begin
+        if (ce_in && !we_in) begin
+            rd_out <= mem[addr_in];
+        end
+    end
+
+endmodule
