@@ -1,0 +1,23 @@
+# TOOLS
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+THREADS ?= 8
+
+# Their versions go into every stage's stamp, so a new release redoes the stages.
+TOOL_VERSIONS := $(shell for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do $$tool --version 2>&1 | head -1; done)
+
+# SYNTHESIS
+# Words after the script: design description, output folder, threads, constraints.
+SYNTH_SCRIPT := tools/synth.tcl
+synth_run = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(THREADS) $(3)
+
+# PLACE AND ROUTE
+# One Tcl stage a call, from the project's root; the log goes to the second word.
+pnr_run = $(PNR) -threads $(THREADS) -no_init -no_splash -log $(2) -exit $(1)
+
+# SIMULATION AND EQUIVALENCE
+SIM_FLAGS := sim
+EQUIV_FLAGS := --config
