@@ -1,0 +1,111 @@
+# DESIGN
+set design_name clu
+set build_dir build/clu
+set netlist $build_dir/synth/clu.v
+set sdc_func constraints/clu_func.sdc
+
+# PLATFORM
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set lef_files [list \
+    $platform/lef/asap7_tech_1x_201209.lef \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform/lef/fakeram7_64x256.lef \
+    $platform/lef/fakeram7_128x64.lef]
+
+# Slow corner. LVT first (time unit ps), the SRAMs' typical-only views (ns) last.
+# RVT gives only the port driver of the constraints and the RTL's clock gate.
+set lib_files {}
+foreach vt {LVT SLVT} {
+    lappend lib_files $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    foreach group {INVBUF_%s_SS_nldm_220122 AO_%s_SS_nldm_211120 OA_%s_SS_nldm_211120 SIMPLE_%s_SS_nldm_211120} {
+        lappend lib_files $lib_dir/asap7sc7p5t_[format $group $vt].lib.gz
+    }
+}
+lappend lib_files $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+lappend lib_files $lib_dir/fakeram7_64x256.lib $lib_dir/fakeram7_128x64.lib
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* *_ASAP7_75t_R}
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set tie_outputs {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L}
+
+# FLOORPLAN
+# The core holds the routed cells, taps and macros at 52% in a rectangle 1.3 wide by 1 tall. Routed cell area
+# is projected from the scan netlist: port buffers, ties and repair add about 4% in placement, and the tree,
+# hold buffers and repair added 8 to 24% after placement on ASAP7 blocks. The SRAM and scan-shift hold buffers
+# put this block in the middle of that range.
+set core_utilization 0.52
+set core_aspect 1.3
+set placed_growth 0.04
+set routed_growth 0.16
+set tap_distance 25.0          ;# um between taps in a row
+set core_margin 1.08           ;# um from die to core, four rows
+# Fixed outline {width height} of the core in um, once a routed run has measured it; empty derives it.
+set core_size {}
+
+# Noise tables: two facing pairs in a north row and a south row, flush with the core edges, in the west part.
+set tables_width 170.0         ;# um from the west core edge
+set table_channel 16.0         ;# um between the pin edges of a pair
+set macro_halo 1.0             ;# um of rows kept free round every macro
+# Energy memories: flush north and south, just east of the table rows, pins facing east into the summer.
+set energy_offset 4.0          ;# um east of the table rows
+
+# Channel mouths carry about 700 nets each into the band; placement keeps them free for the wires.
+set mouth_depth 6.0            ;# um each side of the macro edge
+
+# Label array: a grid of tiles, eta rows by four tiles of eight folded phi columns, in the east of the band
+# next to the summer. Its cells are found by name.
+set array_cell_pattern {^u_label_array\.g_eta\[(\d+)\]\.g_phi\[(\d+)\]\.}
+set array_gate_pattern {^u_label_array\.g_tile_row\[(\d+)\]\.g_tile\[(\d+)\]\.}
+set array_density 0.60         ;# scan cell area over tile area
+set array_east 170.0           ;# um from the west core edge, the east end of the table rows
+set array_height_share 0.80    ;# of the band
+
+# SRAM address, enable and write-enable registers stand this far from their pins, in the channel, so that the
+# wire gives the inputs most of their hold. The write bus has one root register a bit, in the band between
+# the four channels, where its hold is met once.
+set sram_control_pattern {^u_noise_bank\.g_table\[(\d+)\]\.(address_q|enable_q|write_q)}
+set sram_control_distance 30.0 ;# um
+set sram_control_height 4.0    ;# um
+set write_root_pattern {^u_noise_bank\.write_data_q}
+set write_root_density 0.50
+
+# Pins by side: cell stream west, records east, APB and scan south, clock and reset at the north-east corner.
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set corner_pins {clk rst_n}    ;# north edge, at the east corner
+set corner_pin_offset 6.0      ;# um from the east die edge
+set corner_pin_pitch 2.0       ;# um
+
+# POWER GRID
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 0.32 pitch 21.6 offset 2.0}
+set strap_m8 {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
+# V6 and V7 cuts need 45 nm of spacing, which the default via arrays break.
+set upper_cut_pitch 0.08
+
+# PLACEMENT
+set place_density 0.66
+set place_seed 1
+
+# SCAN
+set scan_chains 16
+set scan_chain_max 500
+set scan_pclk_chain 15         ;# the only chain on pclk
+set scan_strip_width 4.0       ;# um, snake strips of the location order
+set sync_first_pattern {^(.*_sync)\.stage1}
+
+# REPAIR
+set port_buffer BUFx2_ASAP7_75t_L
+set slew_margin 10             ;# percent
+set cap_margin 10              ;# percent
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
