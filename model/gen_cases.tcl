@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] clu_model.tcl]
 
 # OPTIONS
 
-set rows 8
+set rows 6
 set out [file normalize [file join [file dirname [info script]] .. tests cases]]
 set only {}
 foreach {option value} $argv {

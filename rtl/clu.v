@@ -1,6 +1,6 @@
 // Topological cell clusterer for one calorimeter slice.
 module clu #(
-    parameter ETA_ROWS = 8
+    parameter ETA_ROWS = 6
 ) (
     // core clock and reset
     input  wire          clk,

@@ -63,12 +63,17 @@ module clu_summer #(
     assign energy_rd_addr = {ctx_memory[0], ctx_memory[1], read_beat};
 
     // LABEL SELECT
-    wire [19:0] beat_label [0:BEATS-1];
+    // Beats past the region read as label 31, so the 6-bit read count never selects outside the array.
+    wire [19:0] beat_label [0:63];
 
     genvar g;
     generate
-        for (g = 0; g < BEATS; g = g + 1) begin : g_beat
-            assign beat_label[g] = snap_label[20*g +: 20];
+        for (g = 0; g < 64; g = g + 1) begin : g_beat
+            if (g < BEATS) begin : g_used
+                assign beat_label[g] = snap_label[20*g +: 20];
+            end else begin : g_unused
+                assign beat_label[g] = {4{5'd31}};
+            end
         end
     endgenerate
 
@@ -338,11 +343,12 @@ module clu_summer #(
         if (!rst_n) begin
             rec_valid <= 1'b0;
             rec_last <= 1'b0;
+            rec_fields <= 100'd0;
         end else begin
             rec_valid <= send_valid;
             rec_last <= send_valid & send_last;
+            rec_fields <= {send_region, field_label, field_seed, field_count, field_energy, field_eta, field_phi, send_converged};
         end
-        rec_fields <= {send_region, field_label, field_seed, field_count, field_energy, field_eta, field_phi, send_converged};
     end
 
     assign rec_data = {23'd0, rec_fields, 5'd0};

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Usage: tests/array/run.sh [-sim] [-ports] [-rows N CASE_FOLDER...]
-#   no folders: the committed array cases at 8 rows, then cases generated for 6 and 7 rows
+#   no folders: the committed array cases at 6 rows, then cases generated for 7 and 8 rows
 #   -sim: run in the simulator given by ARRAY_SIM (from $(SIM) in the make fragment) instead of Verilator
 #   -ports: check snap_label and all_clear only, without reading the cells' registers
 #   ARRAY_DUT_DIRS: folders searched for the array's modules, rtl by default
@@ -80,10 +80,10 @@ run_cases() {
 }
 
 if [ ${#folders[@]} -gt 0 ]; then
-    run_cases "${rows_given:-8}" "${folders[@]}"
+    run_cases "${rows_given:-6}" "${folders[@]}"
 else
-    run_cases 8 tests/cases/array_random tests/cases/array_seeds tests/cases/array_clusters
-    for rows in 6 7; do
+    run_cases 6 tests/cases/array_random tests/cases/array_seeds tests/cases/array_clusters
+    for rows in 7 8; do
         generated="$build/cases$rows"
         rm -rf "$generated"
         if ! "$tclsh" model/gen_cases.tcl -eta "$rows" -out "$generated" \
