@@ -43,12 +43,12 @@ Parameters
      - 8 R
      - 64 at R = 8
 
-``ETA_ROWS`` is the one parameter that moves the size. It is planned at 8 and will be chosen in 6 to 8
-after trial synthesis, as the value whose routed block comes nearest 50,000 placed cells. One eta row
-accounts for about 5,300 cells. The first placement gives the count, the growth to routing (scan hold
-buffers, SRAM input hold, the clock tree and repair) is projected for each unit, and the first routed run
-confirms the value before RTL freeze. Every figure below that depends on R is given as a formula, with its
-value at R = 8.
+``ETA_ROWS`` is the one parameter that moves the size. It was planned at 8 and chosen in 6 to 8 after
+trial synthesis, as the value whose routed block comes nearest 50,000 placed cells. The trial placement of
+2026-12-19 (run record "Trial placement and the choice of ETA_ROWS") gave 60,559 placed cells at 8 rows and
+53,031 at 6, about 3,760 a row, and with the projected growth to routing 6 rows comes nearest. **The block is
+built with R = 6** (B = 48, 192 cells a region). Figures below that depend on R are given as a formula, with
+their value at R = 8 as planned, and the value at R = 6 where it binds a test.
 
 
 Region and data format
@@ -361,8 +361,8 @@ Latency
 -------
 
 The latency, from the cycle of the first beat to the cycle of the last record, is ``B + 103 + n`` cycles
-for a region with n records. The longest is 183 cycles at R = 8 with 16 records, against the limit of 192,
-which leaves 9 cycles. At R = 8 the cycles from the first beat to the last record, both included, add up as
+for a region with n records. The longest is 167 cycles at R = 6 with 16 records (183 at R = 8), against the
+limit of 192, which leaves 25 cycles (9 at R = 8). At R = 8 the cycles from the first beat to the last record, both included, add up as
 64 beats, 6 from the last beat to its class write, 2 for the sorter, 4 for the rank load, 20 for the
 window, 2 for the all-clear and snapshot, 64 for the summer read, 6 for the summer pipeline and the output
 register, and 16 records, 184 in all.
@@ -497,12 +497,14 @@ Chains 0 to 14 hold the flops on ``clk`` and chain 15 those on ``pclk``, and no 
 leaves ``scan_in`` unused and ties ``scan_out`` to 0, and the layout flow swaps in scan flops after the
 floorplan and stitches the chains by location after the first global placement.
 
-The chain count follows from the flop count. We expect about 6,300 flops: 3,328 in the label array (13 a
-cell), 1,344 in the 16 accumulators (84 bits each), 256 in the staging word, and the rest in the input
-pipeline, sorter, region context, registers and bridge. The bridge and its synchronizers put about 100 on
-``pclk``, which gives chain 15. The other 6,200 need at least 13 chains of 500. With 15 they average about
-415, which leaves about 1,300 places for growth at trial synthesis and for the late change's flops, and
-keeps a shift load at 5 us (500 cycles at 100 MHz).
+The chain count follows from the flop count. The plan expected about 6,300 flops. The netlist at R = 6 has
+7,301: 2,496 in the label array (13 a cell), about 2,300 in the summer (its 16 accumulators of 84 bits, the
+region context and the pipeline), about 800 in the noise bank (the staging and read-back words and the
+table control), 543 in the core registers, 526 in the sorter, and the rest in the input pipeline and the
+bridge. The bridge and its synchronizers put 86 on ``pclk``, which gives chain 15. The other 7,215 need at
+least 15 chains of 500 and make 15 chains of 481, which leaves 285 places for the late change's flops and
+keeps a shift load at 5 us (500 cycles at 100 MHz). At R = 8 the 8,047 clk flops would not fit, which is a
+second reason for six rows.
 
 
 Clocking

@@ -42,3 +42,6 @@ report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -f
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_electrical.txt
 
 save_stage placed
+
+# The placed netlist, scan chains included, for the equivalence proof of the placed design.
+write_verilog $build_dir/placed.v

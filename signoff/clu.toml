@@ -36,3 +36,36 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [power]
 mode = "func"
 workload = "test=workload"
+
+# SCAN AND TEST-MODE PORT BUDGETS
+# The specification gives no budget for the scan ports or for the streams in shift. The tester takes 45% of
+# the 10 ns shift period each way, as on APB, and the streams keep their functional budgets in shift.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["scan_shift"]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["cell_*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = ["rec_*"]
+modes = ["scan_shift"]
+output_ns = [0.0, 0.470]

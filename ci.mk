@@ -1,0 +1,46 @@
+# CONTINUOUS INTEGRATION
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+CI_THREADS ?= 4
+SIGNOFF_CONFIG := signoff/clu.toml
+PLACED_DEF := build/clu/placed.def
+PLACED_NETLIST := build/clu/placed.v
+EQUIV_JOB := tools/equiv_placed.yaml
+check_run = $(OPENROAD) -threads $(CI_THREADS) -exit -no_init -no_splash
+
+.PHONY: ci check-placed equiv-placed check-floorplan check-targets scan-shift reset-xcheck
+
+# Each step runs only when the one before has passed.
+ci:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_THREADS) --only lock,design,bench,mutants --out build/signoff/ci
+	$(MAKE) place THREADS=$(CI_THREADS)
+	$(MAKE) check-placed
+	$(MAKE) equiv-placed
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_THREADS) --early $(PLACED_DEF) --out build/signoff/early
+	$(MAKE) check-floorplan
+
+# PLACED DESIGN
+# Constraints that match nothing, unconstrained endpoints, illegal macros and unconnected supplies.
+check-placed:
+	DEF=$(PLACED_DEF) $(check_run) scripts/check_placed.tcl
+
+equiv-placed:
+	$(EQUIV) $(EQUIV_FLAGS) $(EQUIV_JOB)
+
+check-floorplan:
+	DEF=$(PLACED_DEF) $(check_run) scripts/check_floorplan.tcl
+
+# ROUTED DESIGN
+# DEF and SDC come from the sign-off configuration. SPEF=FILE takes parasitics from a file instead of
+# extracting them.
+check-targets:
+	$(check_run) scripts/check_targets.tcl
+
+FINAL_NETLIST ?= build/clu/final/clu.v
+scan-shift:
+	scripts/scan_shift_sim $(FINAL_NETLIST)
+
+# The RTL and the synthesized netlist, unless XCHECK_NETLIST names another.
+XCHECK_NETLIST ?= build/clu/synth/clu.v
+reset-xcheck:
+	XCHECK_SIM="$(SIM) $(SIM_FLAGS)" scripts/reset_xcheck $(XCHECK_NETLIST)

@@ -1,0 +1,213 @@
+source scripts/targets.tcl
+source scripts/check_common.tcl
+
+# INPUTS
+# The routed DEF and the functional constraints are the ones that the sign-off configuration names.
+proc read_text {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+set settings_file [expr {[info exists env(SETTINGS)] ? $env(SETTINGS) : "flow/settings.tcl"}]
+set config_file [expr {[info exists env(SIGNOFF_CONFIG)] ? $env(SIGNOFF_CONFIG) : "signoff/clu.toml"}]
+if {[catch {
+    set config [read_text $config_file]
+    if {[info exists env(DEF)]} {
+        set def_file $env(DEF)
+    } elseif {![regexp {(?n)^def\s*=\s*"([^"]+)"} $config -> def_file]} {
+        error "$config_file names no def"
+    }
+    if {[info exists env(SDC)]} {
+        set sdc_file $env(SDC)
+    } elseif {![regexp {name\s*=\s*"func"\s*\nsdc\s*=\s*\[\s*"([^"]+)"\s*\]} $config -> sdc_file]} {
+        error "$config_file names no single SDC for mode func"
+    }
+    if {![regexp {(?n)^cells\s*=\s*(\d+)} [read_text $target(limits_file)] -> cell_ceiling]} {
+        error "$target(limits_file) has no cells entry"
+    }
+    set settings [read_settings $settings_file]
+    foreach lef [setting $settings lef_files] {
+        read_lef $lef
+    }
+    read_def $def_file
+} message]} {
+    report FAIL inputs "can't read [expr {[info exists def_file] ? $def_file : $config_file}]: $message"
+    finish TARGETS
+}
+set block [ord::get_db_block]
+
+# CELLS
+# Placed cells are standard cells without fill, decap and taps, as the sign-off command counts them.
+proc is_placed_cell {inst} {
+    set type [[$inst getMaster] getType]
+    return [expr {[string match CORE* $type] && $type ni {CORE_SPACER CORE_WELLTAP}}]
+}
+
+item "placed cells" {
+    set count 0
+    foreach inst [$block getInsts] {
+        incr count [is_placed_cell $inst]
+    }
+    judge [expr {$count <= $cell_ceiling}] "placed cells" \
+        [format "%d, %+.1f%% against the planned %d (ceiling %d)" $count \
+            [expr {100.0 * ($count - $target(planned_cells)) / $target(planned_cells)}] $target(planned_cells) $cell_ceiling]
+}
+
+item "slvt share" {
+    set count 0
+    set slvt 0
+    foreach inst [$block getInsts] {
+        if {[is_placed_cell $inst]} {
+            incr count
+            incr slvt [string match *_SL [master_name $inst]]
+        }
+    }
+    set share [expr {100.0 * $slvt / $count}]
+    judge [expr {$share <= $target(slvt_share_pct)}] "slvt share" \
+        [format "%.1f%% (%d of %d, at most %.0f%%)" $share $slvt $count $target(slvt_share_pct)]
+}
+
+# OUTLINE
+item utilization {
+    lassign [utilization $block] percent core_area
+    judge [expr {$percent <= $target(routed_utilization_pct)}] utilization \
+        [format "%.1f%% of %.0f um2 (at most %.1f%%)" $percent $core_area $target(routed_utilization_pct)]
+}
+
+item "die aspect" {
+    lassign [die_aspect $block] aspect width height
+    set error [expr {abs($aspect / $target(die_aspect) - 1.0)}]
+    judge [expr {$error <= $target(die_aspect_tolerance)}] "die aspect" \
+        [format "%.3f (%.1f by %.1f um, %.1f within %.0f%%)" $aspect $width $height $target(die_aspect) \
+            [expr {100 * $target(die_aspect_tolerance)}]]
+}
+
+# SCAN CHAINS
+item "chain lengths" {
+    set lengths {}
+    set errors {}
+    for {set index 0} {$index < $target(scan_chains)} {incr index} {
+        set chain [trace_chain $block $index]
+        if {[dict get $chain error] ne ""} {
+            lappend errors [dict get $chain error]
+        }
+        lappend lengths [llength [dict get $chain flops]]
+    }
+    set longest [tcl::mathfunc::max {*}$lengths]
+    if {[llength $errors]} {
+        report FAIL "chain lengths" [first_few $errors]
+    } else {
+        judge [expr {$longest <= $target(scan_chain_max)}] "chain lengths" \
+            "[tcl::mathfunc::min {*}$lengths] to $longest flops (at most $target(scan_chain_max))"
+    }
+}
+
+# TIMING SETUP
+# The slow corner is the flow's library set; the fast one is the same set at FF. The SRAMs have a typical
+# view only, which serves both.
+set corners {slow fast}
+if {[catch {
+    define_corners {*}$corners
+    foreach lib [setting $settings lib_files] {
+        set fast [string map {_SS_ _FF_} $lib]
+        if {![file exists $fast]} {
+            error "no fast library $fast"
+        }
+        read_liberty -corner slow $lib
+        read_liberty -corner fast $fast
+    }
+
+    set spef_dir build/targets
+    if {[info exists env(SPEF)]} {
+        set spef_file $env(SPEF)
+    } else {
+        file mkdir $spef_dir
+        set spef_file $spef_dir/clu.spef
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file [setting $settings platform]/rcx_patterns.rules
+        write_spef $spef_file
+    }
+    foreach corner $corners {
+        read_spef -corner $corner $spef_file
+    }
+
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+} message]} {
+    report FAIL timing "can't set up timing: $message"
+    finish TARGETS
+}
+
+# CLOCK ARRIVALS
+# Each sink's latest arrival of the rising edge at each corner, with the SDC's derates. The sinks are all
+# register clock pins, the SRAMs' included. A path's tag reads: index, corner, edge with min or max, clock.
+item "clock arrivals" {
+    sta::find_timing -full_update
+    set sinks [get_pins -hierarchical -filter "is_register_clock==1"]
+    set arrivals [dict create]
+    set missing {}
+    foreach pin $sinks {
+        set found {}
+        foreach vertex [sta::Pin_vertices $pin] {
+            if {$vertex eq "NULL"} {
+                continue
+            }
+            set paths [$vertex path_iterator rise max]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                set words [split [$path tag]]
+                set corner [lindex $words 1]
+                set clock [lindex $words 3]
+                if {$corner in $corners} {
+                    dict lappend arrivals "$corner $clock" [expr {[$path arrival] * 1e12}]
+                    dict set found $corner 1
+                }
+            }
+            $paths finish
+        }
+        if {[dict size $found] != [llength $corners]} {
+            lappend missing [get_full_name $pin]
+        }
+    }
+    judge [expr {[llength $missing] == 0 && [llength $sinks] > 0}] "clock arrivals" \
+        "[expr {[llength $sinks] - [llength $missing]}] of [llength $sinks] sinks at both corners[expr {[llength $missing] ? ", none at [first_few $missing]" : ""}]"
+}
+
+proc sink_arrivals {corner clock} {
+    global arrivals
+    if {![info exists arrivals] || ![dict exists $arrivals "$corner $clock"]} {
+        error "no arrivals of $clock"
+    }
+    return [dict get $arrivals "$corner $clock"]
+}
+
+foreach corner $corners {
+    item "insertion $corner" {
+        set worst 0.0
+        set figures {}
+        foreach clock {clk pclk} {
+            set latest [tcl::mathfunc::max {*}[sink_arrivals $corner $clock]]
+            set worst [expr {max($worst, $latest)}]
+            lappend figures [format "%s %.0f ps" $clock $latest]
+        }
+        judge [expr {$worst <= $target(insertion_delay_ps)}] "insertion $corner" \
+            "[join $figures {, }] (at most [format %.0f $target(insertion_delay_ps)] ps)"
+    }
+
+    item "skew $corner" {
+        set worst 0.0
+        set figures {}
+        foreach clock {clk pclk} {
+            set values [sink_arrivals $corner $clock]
+            set skew [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+            set worst [expr {max($worst, $skew)}]
+            lappend figures [format "%s %.0f ps over %d sinks" $clock $skew [llength $values]]
+        }
+        judge [expr {$worst <= $target(clock_skew_ps)}] "skew $corner" \
+            "[join $figures {, }] (at most [format %.0f $target(clock_skew_ps)] ps)"
+    }
+}
+
+finish TARGETS

@@ -1,0 +1,48 @@
+# OUTLINE
+set target(die_aspect) 1.3                ;# width over height
+set target(die_aspect_tolerance) 0.02     ;# relative, for rounding to rows and tracks
+
+# The outline holds the routed cells, taps and macros at 52%. Cell area grows by 8 to 24% from the placed
+# scan netlist to the routed block, so until a routed run measures it the placed design is held to what the
+# least growth, 8%, brings to 52%.
+set target(routed_utilization_pct) 52.0
+set target(placed_utilization_pct) 50.4
+
+# MACROS
+# The fakeram pins lie on one vertical edge in M4, so the macros are never turned by 90 degrees.
+set target(macro_orients) {R0 MY MX R180}
+set target(table_master) fakeram7_64x256
+set target(table_zone_um) 170.0           ;# tables stand within this distance of the west core edge
+set target(flush_tolerance_um) 0.27       ;# one row, for snapping to the row grid
+set target(default_halo_um) 1.0           ;# keep-out where neither the DEF nor the settings give one
+
+# PINS
+# Each port goes to the edge that faces its neighbour. The first matching pattern wins.
+set target(pin_sides) {
+    clk      corner
+    rst_n    corner
+    cell_*   west
+    rec_*    east
+    scan_*   south
+    p*       south
+}
+set target(corner_distance_um) 20.0       ;# clock and reset within this distance of the north-east corner
+set target(pin_edge_tolerance_um) 0.5     ;# a pin shape this close to the die edge is on it
+
+# SCAN
+set target(scan_chains) 16
+set target(scan_chain_max) 500
+set target(scan_chain_clocks) {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk 8 clk 9 clk 10 clk 11 clk 12 clk 13 clk 14 clk 15 pclk}
+set target(scan_enable_port) scan_en
+# A chain must not end on the first stage of a synchronizer, which would then drive the scan output.
+set target(sync_first_stage) {*_sync*stage1*}
+
+# ROUTING
+set target(top_routing_layer) 7           ;# signals and clocks on M1 to M7
+
+# CELLS AND CLOCKS
+set target(planned_cells) 50000
+set target(limits_file) signoff/clu.limits.toml   ;# its 'cells' entry is the locked ceiling
+set target(slvt_share_pct) 32.0
+set target(insertion_delay_ps) 350.0      ;# the router and the merger are matched to this
+set target(clock_skew_ps) 80.0            ;# over every sink, the macros' clock pins included
