@@ -1,0 +1,44 @@
+# EQUIVALENCE
+# The checker refuses a path through a symbolic link and inputs in its own folder. It therefore runs in
+# the real build folder, and the job files name every input from there, one folder down.
+EQUIV_DIR := $(BUILD)/equiv
+EQUIV_REF := $(EQUIV_DIR)/clu_ref.v
+EQUIV_THREADS := 4
+equiv_run = cd "$$(readlink -f $(BUILD))" && $(EQUIV) $(EQUIV_FLAGS) $(CURDIR)/$(1)
+
+# LIBRARIES
+# Copied, because the job files can only name them below the build folder.
+EQUIV_LIB_SOURCE := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIB_NAMES := $(foreach vt,LVT SLVT,asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(foreach group,INVBUF_$(vt)_SS_nldm_220122 AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120 \
+    SIMPLE_$(vt)_SS_nldm_211120,asap7sc7p5t_$(group).lib.gz)) \
+    asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib fakeram7_64x256.lib fakeram7_128x64.lib
+EQUIV_LIBS := $(addprefix $(EQUIV_DIR)/lib/,$(EQUIV_LIB_NAMES))
+
+$(EQUIV_DIR)/lib/%: $(EQUIV_LIB_SOURCE)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# RTL REFERENCE
+# The RTL ties scan_out to 0 while the layout drives it from the chains, so the port is left out.
+$(EQUIV_REF): $(DESIGN_JSON) $(RTL_FILES) tools/equiv.mk
+	@mkdir -p $(@D)
+	$(SYNTH) ref --top clu --threads $(EQUIV_THREADS) \
+	    --lib $(EQUIV_LIB_SOURCE)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	    --lib $(EQUIV_LIB_SOURCE)/fakeram7_64x256.lib --lib $(EQUIV_LIB_SOURCE)/fakeram7_128x64.lib \
+	    --remove-port scan_out --findings $(EQUIV_DIR)/clu_ref.findings -o $@ $(RTL_FILES)
+
+# NETLIST COPIES
+# scan_out becomes an inner wire, and tap cells, which have no pins, are dropped. The copy is made on
+# every run from the netlist as it stands, and a missing netlist fails here. The layout targets build it.
+equiv_netlist = grep -v -E '^\s*TAPCELL_\w+\s+\S+\s*\(\);$$' $(1) \
+    | perl -0777 -pe 's/\n\s*scan_out,//; s/,\n\s*scan_out\)/)/; s/\n\s*output\s+(\[\d+:0\]\s+)?scan_out;/\n wire $$1scan_out;/' \
+    > $(2) && ! grep -q -E '^\s*output.*\bscan_out\b' $(2)
+
+$(EQUIV_DIR)/placed.v: FORCE
+	@mkdir -p $(@D)
+	$(call equiv_netlist,$(PLACED_NETLIST),$@)
+
+$(EQUIV_DIR)/final.v: FORCE
+	@mkdir -p $(@D)
+	$(call equiv_netlist,$(FINAL_NETLIST),$@)
