@@ -5,10 +5,14 @@ CI_THREADS ?= 4
 SIGNOFF_CONFIG := signoff/clu.toml
 PLACED_DEF := build/clu/placed.def
 PLACED_NETLIST := build/clu/placed.v
+FINAL_NETLIST ?= build/clu/final/clu.v
 EQUIV_JOB := tools/equiv_placed.yaml
+EQUIV_FINAL_JOB := tools/equiv_final.yaml
 check_run = $(OPENROAD) -threads $(CI_THREADS) -exit -no_init -no_splash
 
-.PHONY: ci check-placed equiv-placed check-floorplan check-targets scan-shift reset-xcheck
+include tools/equiv.mk
+
+.PHONY: ci check-placed equiv-placed equiv-final check-floorplan check-targets scan-shift reset-xcheck
 
 # Each step runs only when the one before has passed.
 ci:
@@ -24,8 +28,9 @@ ci:
 check-placed:
 	DEF=$(PLACED_DEF) $(check_run) scripts/check_placed.tcl
 
-equiv-placed:
-	$(EQUIV) $(EQUIV_FLAGS) $(EQUIV_JOB)
+# The RTL against the scan-stitched netlist, in functional mode.
+equiv-placed: $(EQUIV_REF) $(EQUIV_DIR)/placed.v $(EQUIV_LIBS)
+	$(call equiv_run,$(EQUIV_JOB))
 
 check-floorplan:
 	DEF=$(PLACED_DEF) $(check_run) scripts/check_floorplan.tcl
@@ -36,7 +41,9 @@ check-floorplan:
 check-targets:
 	$(check_run) scripts/check_targets.tcl
 
-FINAL_NETLIST ?= build/clu/final/clu.v
+equiv-final: $(EQUIV_REF) $(EQUIV_DIR)/final.v $(EQUIV_LIBS)
+	$(call equiv_run,$(EQUIV_FINAL_JOB))
+
 scan-shift:
 	scripts/scan_shift_sim $(FINAL_NETLIST)
 
