@@ -16,7 +16,8 @@ synth_run = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(THREADS) $(3)
 
 # PLACE AND ROUTE
 # One Tcl stage a call, from the project's root; the log goes to the second word.
-pnr_run = $(PNR) -threads $(THREADS) -no_init -no_splash -log $(2) -exit $(1)
+PNR_HOOKS := tools/pnr_hooks.tcl
+pnr_run = PNR_HOOKS=$(PNR_HOOKS) $(PNR) -threads $(THREADS) -no_init -no_splash -log $(2) -exit $(1)
 
 # SIMULATION AND EQUIVALENCE
 SIM_FLAGS := sim
