@@ -6,19 +6,26 @@ include tools/tools.mk
 
 DESIGN_JSON := design.json
 BUILD := build/clu
+FINAL := $(BUILD)/final
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 SDC_FUNC := constraints/clu_func.sdc
+PYTHON_EXE ?= python3
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
 
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
-.PHONY: synth floorplan place picture clean FORCE
+.PHONY: synth floorplan place picture cts route final gds layout_picture clean FORCE
 
 synth: $(BUILD)/synth/clu.v
 floorplan: $(BUILD)/pdn.odb
 place: $(BUILD)/placed.odb
 picture: $(BUILD)/placement.png
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+final: $(FINAL)/clu.odb
+gds: $(FINAL)/clu.gds
+layout_picture: $(FINAL)/layout.png
 
 # CONTENT STAMPS
 # A stage runs again only when the content of one of its inputs, or a tool's version, has changed.
@@ -35,6 +42,10 @@ $(STAMPS)/pdn.md5: $(BUILD)/scan_swap.odb flow/pdn.tcl $(FLOW_COMMON) $(SDC_FUNC
 $(STAMPS)/global.md5: $(BUILD)/pdn.odb flow/place.tcl $(FLOW_COMMON) $(SDC_FUNC)
 $(STAMPS)/stitched.md5: $(BUILD)/global.odb flow/scan_stitch.tcl $(FLOW_COMMON) $(SDC_FUNC)
 $(STAMPS)/placed.md5: $(BUILD)/stitched.odb flow/repair_place.tcl $(FLOW_COMMON) $(SDC_FUNC)
+$(STAMPS)/cts.md5: $(BUILD)/placed.odb flow/cts.tcl $(FLOW_COMMON) $(SDC_FUNC)
+$(STAMPS)/route.md5: $(BUILD)/cts.odb flow/route.tcl $(FLOW_COMMON) $(SDC_FUNC)
+$(STAMPS)/final.md5: $(BUILD)/route.odb flow/finish.tcl $(FLOW_COMMON) $(SDC_FUNC)
+$(STAMPS)/gds.md5: $(FINAL)/clu.def flow/gds.py flow/settings.tcl
 
 # SYNTHESIS
 $(BUILD)/synth/clu.v: $(STAMPS)/synth.md5
@@ -62,12 +73,86 @@ $(BUILD)/stitched.odb: $(STAMPS)/stitched.md5
 $(BUILD)/placed.odb: $(STAMPS)/placed.md5
 	$(call pnr_run,flow/repair_place.tcl,$(LOGS)/repair_place.log)
 
-# PICTURE
+# CLOCK TREE, ROUTING AND FINAL VIEWS
+# The congestion picture is drawn from the global-route DEF once the routing stage has run.
+$(BUILD)/cts.odb: $(STAMPS)/cts.md5
+	$(call pnr_run,flow/cts.tcl,$(LOGS)/cts.log)
+
+$(BUILD)/route.odb: $(STAMPS)/route.md5
+	$(call pnr_run,flow/route.tcl,$(LOGS)/route.log)
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/congestion_picture.tcl 2>&1 | tee $(LOGS)/congestion_picture.log
+
+$(FINAL)/clu.odb $(FINAL)/clu.def $(FINAL)/clu.v &: $(STAMPS)/final.md5
+	$(call pnr_run,flow/finish.tcl,$(LOGS)/finish.log)
+
+$(FINAL)/clu.gds: $(STAMPS)/gds.md5
+	$(PYTHON_EXE) flow/gds.py $(FINAL)/clu.def $@ 2>&1 | tee $(LOGS)/gds.log
+
+# PICTURES
 $(BUILD)/placement.png: $(BUILD)/placed.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
+
+$(FINAL)/layout.png: $(FINAL)/clu.def flow/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/layout_picture.tcl 2>&1 | tee $(LOGS)/layout_picture.log
 
 clean::
 	rm -rf $(BUILD)
 
 -include tests/tests.mk
 include ci.mk
+
+# TOP-LEVEL TESTBENCH
+# Every run listed in the design description, from the project's root. The kit's clock-gate model needs
+# its specify block, so the file list starts with a behavioural one.
+BENCH_DIR := build/bench
+BENCH_LIST := $(BENCH_DIR)/files.f
+BENCH_CLOCK_GATE := tests/array/ICGx2_ASAP7_75t_R.v
+BENCH_SEED ?= 1
+BENCH_RUNS := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON) 2>/dev/null)
+BENCH_PERIOD_NS := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_JSON) 2>/dev/null)
+VERILATOR ?= verilator
+
+bench_list = mkdir -p $(BENCH_DIR) && python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join([sys.argv[2]] + d["files"] + d["bench"]["files"]))' $(DESIGN_JSON) $(BENCH_CLOCK_GATE) > $(BENCH_LIST)
+bench_verdict = grep -qx 'BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1)
+
+.PHONY: bench bench-sim
+
+bench:
+	$(if $(BENCH_RUNS),,$(error no bench runs found in $(DESIGN_JSON)))
+	$(bench_list)
+	$(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module clu_tb \
+	    --Mdir $(BENCH_DIR)/obj -o clu_tb -f $(BENCH_LIST) > $(BENCH_DIR)/build.log 2>&1
+	for run in $(BENCH_RUNS); do \
+	    log=$(BENCH_DIR)/run_$${run#+test=}.log; \
+	    $(BENCH_DIR)/obj/clu_tb $$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 && $(call bench_verdict,$$log) \
+	        || { tail -20 $$log; echo "run $$run failed"; exit 1; }; \
+	    echo "$$run passed"; \
+	done
+
+bench-sim:
+	$(if $(BENCH_RUNS),,$(error no bench runs found in $(DESIGN_JSON)))
+	$(bench_list)
+	for run in $(BENCH_RUNS); do \
+	    log=$(BENCH_DIR)/sim_$${run#+test=}.log; \
+	    $(SIM) $(SIM_FLAGS) -f $(BENCH_LIST) --top clu_tb --seed $(BENCH_SEED) $$run +period_ns=$(BENCH_PERIOD_NS) \
+	        > $$log 2>&1 && $(call bench_verdict,$$log) || { tail -20 $$log; echo "run $$run failed"; exit 1; }; \
+	    echo "$$run passed"; \
+	done
+
+# SIGN-OFF
+# The whole sign-off run on the final layout, then the project's own checks of what it does not measure.
+# Every step runs, and the target fails at the end if any of them failed.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_OUT := build/signoff/clu
+SIGNOFF_RECORD ?=
+
+.PHONY: signoff
+
+signoff: gds layout_picture
+	status=0; \
+	signoff run signoff/clu.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) check-targets || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) reset-xcheck XCHECK_NETLIST=$(FINAL)/clu.v || status=1; \
+	$(MAKE) equiv-final || status=1; \
+	exit $$status

@@ -26,6 +26,8 @@ foreach vt {LVT SLVT} {
 }
 lappend lib_files $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 lappend lib_files $lib_dir/fakeram7_64x256.lib $lib_dir/fakeram7_128x64.lib
+# Fast corner for hold. The SRAMs have only the one view, which serves both corners.
+set fast_lib_files [lmap lib $lib_files {string map {_SS_ _FF_} $lib}]
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* *_ASAP7_75t_R}
 set site asap7sc7p5t
@@ -106,6 +108,39 @@ set port_buffer BUFx2_ASAP7_75t_L
 set slew_margin 10             ;# percent
 set cap_margin 10              ;# percent
 
+# CLOCK TREE
+# Clock wires are estimated with the resistance of M5, where the trunk runs, in place of the platform's value,
+# which is three times as high. The tree is built of SLVT cells, which take about a fifth off the insertion
+# delay from the corner.
+set clock_wire_layer M5
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set trunk_step 100.0           ;# um between trunk buffers
+set gate_leaf_buffer BUFx16f_ASAP7_75t_SL
+set gate_vt SL                 ;# tile clock gates
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_max_skew 30          ;# ps, for the tree builder
+set sram_clock_buffer BUFx16f_ASAP7_75t_SL
+set sram_buffer_share 0.25     ;# of the way from the SRAM clock pin to the nearest leaf buffer
+
+# REPAIR AFTER THE TREE
+set setup_margin 30            ;# ps, kept for routing
+set hold_margin 10             ;# ps, at the fast corner
+set sram_hold_uncertainty 35   ;# ps at the SRAM clock pins in hold repair, in place of the constraints' 10
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # ROUTING
+# Signals stay on M2 to M7, within the M1 to M7 allowed, since M1 holds the cells' pins. Clock nets above the
+# leaves use M4 to M7.
 set signal_layers M2-M7
 set clock_layers M4-M7
+# Share of each layer's tracks that global routing leaves to detailed routing. M2 and M3 carry the pin access
+# and keep the platform's 0.25. The upper layers carry the long buses and keep 0.10, because at a flat 0.25 the
+# horizontal edges overflowed by a track at the array's west and east sides, where the class, rank and
+# snapshot buses cross, and along the SRAM pin edges in the channels.
+set route_adjustments {M2-M3 0.25 M4-M7 0.10}
+set route_iterations 64        ;# most detailed routing passes
+
+# FINISH
+# Each threshold voltage needs fillers of its own.
+set fill_cells [concat {*}[lmap vt {L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+set gds_files [lmap vt {L SL R} {string cat $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds}]

@@ -1,0 +1,70 @@
+source flow/common.tcl
+set clock_tree_built 1
+open_corner_stage cts
+set reports $build_dir/reports
+file mkdir $reports
+
+# The router writes a congestion report only when some gcell edge overflows, so a report stops the stage.
+proc check_overflow {report} {
+    if {[file exists $report] && [file size $report] > 0} {
+        error "global routing overflows, see $report"
+    }
+}
+
+# GLOBAL ROUTE
+foreach {layers adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+file delete $reports/congestion.rpt $reports/congestion_repaired.rpt
+global_route -guide_file $build_dir/route.guide -congestion_report_file $reports/congestion.rpt -verbose
+check_overflow $reports/congestion.rpt
+estimate_parasitics -global_routing
+report_stage grt
+save_stage grt
+
+# REPAIR
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_hold -global_routing
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+check_overflow $reports/congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_stage grt_repaired
+
+# DETAILED ROUTE
+# A route that ends with violations after route_iterations passes has not converged and stops the stage.
+proc route_in_detail {} {
+    set report $::build_dir/reports/route_drc.rpt
+    detailed_route -output_drc $report -droute_end_iter $::route_iterations -verbose 1
+    set violations [regexp -all -line {^\s*violation type} [read [set file [open $report]]]]
+    close $file
+    if {$violations} {
+        error "$violations routing violations left, see $report"
+    }
+}
+route_in_detail
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules, so the check should find nothing. Whatever it finds is repaired
+# and routed again once, and what is left stops the stage.
+if {[check_antennas -report_file $reports/antennas.txt]} {
+    repair_antennas
+    route_in_detail
+}
+set antennas [check_antennas -report_file $reports/antennas.txt]
+if {$antennas} {
+    error "$antennas antenna violations after detailed routing"
+}
+save_stage route
+
+# REPORTS
+# Extraction drops the router's patches, so it comes after the database is written.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/route.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/route.spef
+}
+report_stage route
