@@ -5,9 +5,9 @@ foreach lef $lef_files {
 }
 read_def $build_dir/final/$design_name.def
 
-# Cells, macros and signal wires, without fillers, the supply grid or pins, about 800 pixels wide.
+# Cells, macros and signal wires, without fillers, the supply grid or pins, about 480 pixels wide.
 set die [[ord::get_db_block] getDieArea]
-save_image -resolution [expr {[ord::dbu_to_microns [$die dx]] / 800.0}] \
+save_image -resolution [expr {[ord::dbu_to_microns [$die dx]] / 480.0}] \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Instances/Physical/* false} \
