@@ -45,8 +45,9 @@ set placed_growth 0.04
 set routed_growth 0.16
 set tap_distance 25.0          ;# um between taps in a row
 set core_margin 1.08           ;# um from die to core, four rows
-# Fixed outline {width height} of the core in um, once a routed run has measured it; empty derives it.
-set core_size {}
+# Fixed outline {width height} of the core in um; empty derives it from the netlist. The first routed run
+# (2026-12-20, 2af37cc) held 20,950 um2 of cells, taps and macros, so 52% in 1.3 by 1 gives this core.
+set core_size {228.852 176.04}
 
 # Noise tables: two facing pairs in a north row and a south row, flush with the core edges, in the west part.
 set tables_width 170.0         ;# um from the west core edge

@@ -69,3 +69,50 @@ input_ns = [0.0, 0.530]
 name = ["rec_*"]
 modes = ["scan_shift"]
 output_ns = [0.0, 0.470]
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["rec_data[0]", "rec_data[1]", "rec_data[2]", "rec_data[3]", "rec_data[4]", "rec_data[105]", "rec_data[106]",
+         "rec_data[107]", "rec_data[108]", "rec_data[109]", "rec_data[110]", "rec_data[111]", "rec_data[112]",
+         "rec_data[113]", "rec_data[114]", "rec_data[115]", "rec_data[116]", "rec_data[117]", "rec_data[118]",
+         "rec_data[119]", "rec_data[120]", "rec_data[121]", "rec_data[122]", "rec_data[123]", "rec_data[124]",
+         "rec_data[125]", "rec_data[126]", "rec_data[127]"]
+reason = "the record's iteration field is 0 in the base revision and bits 127 to 105 are reserved as 0 (interface, record stream)"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "APB addresses are word addresses; the byte offset is ignored (interface, APB registers)"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.bus_req", "u_regs.bus_ack", "u_regs.bus_ready"]
+reason = "request, acknowledge and ready levels of the APB handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1"]
+reason = "asynchronous core reset pin into its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage1"]
+reason = "asynchronous APB reset pin into its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.bus_addr", "u_apb_bridge.bus_write", "u_apb_bridge.bus_wdata"]
+to = ["u_regs.access_addr", "u_regs.access_write", "u_regs.access_wdata"]
+reason = "held by the bridge while the request is up; taken only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.bus_rdata", "u_regs.bus_error"]
+to = ["u_apb_bridge.prdata", "u_apb_bridge.pslverr"]
+reason = "held by the core while the acknowledge is up; taken only once the synchronized acknowledge is seen"
