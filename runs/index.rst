@@ -1,0 +1,97 @@
+====
+Runs
+====
+
+Every run that reached a new stage or decided something, newest last. Setup is WNS at the slow corner and
+hold the worst slack at the fast corner, both in ps. Layout figures before routing are the flow's own, on
+placement or global-route estimates; routed figures are on extracted parasitics. Cells are placed cells
+without taps, fillers or macros, and area is their cell area. The records beside this table give the paths,
+the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Rows
+     - Stage reached
+     - Setup
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+     - Record
+   * - 2026-12-19 23:00 trial placement
+     - 16a7217
+     - 8
+     - placed
+     - +100.8
+     - 0
+     - 
+     - 
+     - 
+     - 8,358
+     - 60,559
+     - ``placement.rst``
+   * - 2026-12-19 23:15 trial placement
+     - 2f9d10c
+     - 6
+     - placed
+     - +92.6
+     - 0
+     - 
+     - 
+     - 
+     - 7,412
+     - 53,031
+     - ``placement.rst``
+   * - 2026-12-20 00:14 clock tree
+     - 2af37cc
+     - 6
+     - clock tree, repaired
+     - +52.7
+     - 0
+     - +10.0
+     - 
+     - 
+     - 
+     - 54,210
+     - ``cts.rst``
+   * - 2026-12-20 00:45 first route
+     - 2af37cc
+     - 6
+     - routed, filled, GDS
+     - +66.0
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 7,619
+     - 55,619
+     - ``route.rst``
+   * - 2026-12-20 01:50 first whole sign-off
+     - 442f663
+     - 6
+     - sign-off, stopped
+     - +76.4
+     - 0
+     - +7.9
+     - 0
+     - 
+     - 7,619
+     - 55,619
+     - ``signoff.rst``
+   * - 2026-12-20 02:17 outline at 52%, layout and logic sign-off
+     - ee50f50
+     - 6
+     - routed, 21 sign-off checks pass
+     - +86.3
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 7,614
+     - 55,370
+     - ``signoff.rst``
