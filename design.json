@@ -34,7 +34,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=clusters", "+test=stream_errors", "+test=core_reset",
+                 "+test=apb_reset", "+test=contention", "+test=registers"]
   },
   "spec": "doc/spec.rst",
   "model": "model/clu_model.tcl",
