@@ -7,7 +7,8 @@ cycles at 850 MHz on ASAP7. Its plan (Oristano-CLU architecture) was reviewed ag
 before design work, by working concrete cases through it and recomputing its budgets. Rows R1 to R10 are
 the faults found there (Design review of the plan, sections Serious and Minor), with the fix now in the
 specification. Rows D1 and D2 are places where this project departs from the plan's wording. A row stays
-open until the test or run that covers it exists in the project and passes.
+open until the test or run that covers it exists in the project and passes. The status column gives what
+has passed and where, as of the sign-off runs of 2026-12-20.
 
 Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test is ``tests/array``
 (``make test-array``), and run records are in ``runs/``.
@@ -31,7 +32,7 @@ Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test
        it.
      - ``+test=clusters`` (two regions 96 cycles apart with different seeds and convergence, every field)
        on the RTL and both revisions' netlists, and ``+test=workload``
-     - open
+     - passes on the RTL (bench); open on the netlists until gatesim passes
    * - R2
      - After the late change a region that converges at iteration 3 closes the array's gates until the
        next load, so the snapshot gets no clock edge and the summer uses the last region's labels.
@@ -40,7 +41,7 @@ Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test
      - ``tests/array`` on the late-change revision (every snapshot label equals its label after each
        snapshot), ``+test=clusters`` on that revision, and equal records from both revisions in
        ``+test=workload`` but for the iteration
-     - open
+     - base passes (``tests/array`` snapshot check); late-change revision not built yet
    * - R3
      - All-clear is already 1 when the window opens (a last rank-load cycle that changes nothing, or flags
        left clear by the last region). The late change closes the gates after one iteration, and grow
@@ -50,7 +51,7 @@ Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test
        in the base.
      - ``tests/array`` on both revisions with 0, 5, 12, 13 and 16 seeds and after a converged region,
        against the model on every cycle
-     - open
+     - base passes (``tests/array``, all five seed counts); late-change revision not built yet
    * - R4
      - ``rst_n`` is low for 3 to 4 ``clk`` cycles between two ``pclk`` edges while an access waits. The
        bridge never sees it, the core waits for the request to fall, and ``pready`` never rises.
@@ -59,7 +60,7 @@ Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test
        ends a waiting access with ``pslverr`` while it is 0 and drops the request.
      - ``+test=core_reset`` (pulses of 1 to 12 ``clk`` cycles at phases across a ``pclk`` period during a
        waiting read and a waiting write, then an access right after the reset)
-     - open
+     - passes on the RTL (bench)
    * - R5
      - ``presetn`` pulses while a table command waits for its table. The bridge starts an ID read, then the
        core carries out the old command and acknowledges, so the ID read returns the wrong data.
@@ -68,7 +69,7 @@ Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test
        the bridge starts nothing until it holds real samples of ready high and acknowledge low.
      - ``+test=apb_reset`` (a table command during its table's ingest, a one-cycle ``presetn`` pulse, then
        an ID read and a ``NEIGHBOR_MODE`` write and read)
-     - open
+     - passes on the RTL (bench)
    * - R6
      - A first beat for region 5 comes at beat 30 of region 2 with no gap. Region 5 is dropped, and region
        2 takes its beats as its own cells.
@@ -77,7 +78,7 @@ Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test
        region's beats are tracked, and stray beats have their own counter.
      - ``+test=stream_errors`` (no records for either region, aborted and dropped one higher each, stray
        unchanged)
-     - open
+     - passes on the RTL (bench)
    * - R7
      - Row count and die were set from pre-tree figures. Scan hold, SRAM hold, the tree and repair add
        2,800 to 4,200 cells (8 to 24% of area), and a 219 x 169 um die would reach 53 to 58%.
@@ -86,7 +87,7 @@ Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test
        run, and the outline comes from routed area (about 227 x 175 um).
      - ``runs/placement.rst`` and ``runs/route.rst`` (placed cells and utilization after placement and
        after routing)
-     - open
+     - closed: 53,031 placed cells at 49.1% (placement), 55,370 at 52.0% (routed), ``runs/placement.rst`` and ``runs/signoff.rst``
    * - R8
      - Hold buffers for the table inputs do not fit a 12 um channel (about 2,600 for a facing pair's 528
        inputs).
@@ -95,20 +96,20 @@ Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test
        about 30 um from the pins, channels are about 16 um with halos of at most 1 um.
      - ``runs/route.rst`` (hold buffers and density per channel, overflow at the channel mouths, FF hold at
        every table input)
-     - open
+     - partly: routed hold at every table input is +32 ps or more (``runs/route.rst``); buffers and density per channel not reported yet
    * - R9
      - A bridge that leaves idle only on ``psel`` with ``penable`` low misses the first access after
        ``presetn`` rises.
      - minor
      - The bridge starts on ``psel`` at either level of ``penable``.
      - ``+test=apb_reset`` (an access in the first ``pclk`` cycle after ``presetn`` rises)
-     - open
+     - passes on the RTL (bench)
    * - R10
      - Below 8 rows, a source that sends 64 beats a region raises stray-beat errors.
      - minor
      - A region is 8 x ``ETA_ROWS`` beats, as the specification states.
      - ``+test=workload`` at the chosen ``ETA_ROWS`` (every error count stays 0)
-     - open
+     - passes on the RTL at six rows (bench)
    * - D1
      - The plan also holds the ready level low while the core holds an access it has not acknowledged. A
        table command that waits for the classifier would then always end with ``pslverr``.
@@ -116,11 +117,11 @@ Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test
      - Ready is 0 only from a core reset until the core has seen the request low.
      - ``+test=contention`` (table commands during their table's ingest end without ``pslverr``) and
        ``+test=core_reset``
-     - open
+     - passes on the RTL (bench)
    * - D2
      - The plan gives the record time only as about 180 cycles, so neither the record cycle nor the latency
        can be checked exactly.
      - minor
      - Record j leaves in cycle B + 104 + j, a latency of B + 103 + n cycles for n records.
      - ``+test=workload`` (latency and region interval) and ``+test=clusters`` (the cycle of every record)
-     - open
+     - passes on the RTL (bench): latency 160 cycles, interval 96
