@@ -20,5 +20,5 @@ PNR_HOOKS := tools/pnr_hooks.tcl
 pnr_run = PNR_HOOKS=$(PNR_HOOKS) $(PNR) -threads $(THREADS) -no_init -no_splash -log $(2) -exit $(1)
 
 # SIMULATION AND EQUIVALENCE
-SIM_FLAGS := sim
+SIM_FLAGS := sim --threads 4 --build-threads 4
 EQUIV_FLAGS := --config
