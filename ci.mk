@@ -1,7 +1,7 @@
 # CONTINUOUS INTEGRATION
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
-CI_THREADS ?= 4
+CI_THREADS ?= 8
 SIGNOFF_CONFIG := signoff/clu.toml
 PLACED_DEF := build/clu/placed.def
 PLACED_NETLIST := build/clu/placed.v
@@ -16,7 +16,8 @@ include tools/equiv.mk
 
 # Each step runs only when the one before has passed.
 ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_THREADS) --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) test-model test-cases test-array
 	$(MAKE) place THREADS=$(CI_THREADS)
 	$(MAKE) check-placed
 	$(MAKE) equiv-placed
