@@ -593,6 +593,12 @@ The core is therefore about 227 by 175 um (39,725 um², 51.8%). The first floorp
 outline is fixed at RTL freeze from the area of the first routed run, and joins the specification's limits
 then.
 
+The first routed run at six rows (2026-12-20 00:45, commit 2af37cc) held 7,619 um² of cells, 13,171 um² of
+macros and the taps, 20,950 um² in all. At 52% that is a core of 40,288 um², 228.852 by 176.04 um on the
+site and row grid, and a die of 231.012 by 178.2 um (41,166 um²) with the 1.08 um margin. This outline is
+fixed from RTL freeze on, and the sign-off configuration holds the die area to it as a goal. Routed in it, the
+block measured 52.0% (run record "Sign-off runs on the routed design").
+
 Cell area grows by 8 to 24% from the placed scan netlist to the routed block. Until the first routed run
 measures it, the placed design before the clock tree is held to at most 50.4% utilization in this outline,
 which is what 8% growth (the least expected) brings to 52%.
@@ -699,3 +705,13 @@ move once an iteration has changed nothing, closing the gates leaves the array's
 field other than the iteration as they are on every cycle. The clock tree stays frozen, at most 300 cells
 may be added or moved, and the new flops join existing clock leaves and scan chains. The change is a patch
 and a script on the frozen database, with its own sign-off configuration under the same limits.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 2f9d10c (2026-12-19), the last change to ``rtl/``, declared on 2026-12-20 once the
+bench reached 99.4% of lines and 98.9% of branches and caught 29 of 30 mutants and 18 of 20 in control logic
+(function checks of the sign-off command on commit 0c6f2b0). From then on an RTL change needs a reason from a
+report, a review or a failing test, and is recorded with it.
+
