@@ -94,9 +94,9 @@ Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test
      - minor
      - Write data is held once per bit at the root of the write bus, address and enable registers stand
        about 30 um from the pins, channels are about 16 um with halos of at most 1 um.
-     - ``runs/route.rst`` (hold buffers and density per channel, overflow at the channel mouths, FF hold at
-       every table input)
-     - partly: routed hold at every table input is +32 ps or more (``runs/route.rst``); buffers and density per channel not reported yet
+     - ``runs/channels.rst`` (hold buffers and density per channel, overflow at the channel mouths) and the
+       sign-off hold at the fast corner
+     - closed: 99 to 142 hold buffers and 7.6 to 8.8% density in each 16 um channel, no overflow at the mouths, hold met at every corner (``runs/channels.rst``)
    * - R9
      - A bridge that leaves idle only on ``psel`` with ``penable`` low misses the first access after
        ``presetn`` rises.
