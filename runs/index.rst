@@ -95,3 +95,15 @@ the diagnosis and the fix.
      - 7,614
      - 55,370
      - ``signoff.rst``
+   * - 2026-12-20 03:02 whole sign-off
+     - 0c6f2b0
+     - 6
+     - every check passes on its items; verdict FAIL on stale open-item rows
+     - +86.3
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 7,614
+     - 55,370
+     - ``signoff.rst``

@@ -81,3 +81,38 @@ What was not run: bench, coverage, mutants, gatesim, power and static IR drop, w
 build; the goals on latency and throughput, which read its figures; and the record, which this partial run
 did not write. The DRC deck ran on 87 of 432 windows, as the command samples a die of this size. The fakeram
 macros have no GDS in the kit, so DRC and LVS take them as their LEF pins.
+
+Whole run, 2026-12-20 03:02, from 0c6f2b0
+-----------------------------------------
+
+With the bench restructured (each timed APB and stimulus body in one process, 4 MB of C++ in place of 54 MB),
+the whole run finished in 44 minutes at 8 threads, with ``--record``. Every check passed on its own items, and
+the only failures were the open-items rows written while the bench could not build:
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed            drc_violations=0, drc_stock_markers=46377
+    PASS  lvs          7 of 7 items passed
+    FAIL  ir           2 of 3 items passed
+            pass drop/VDD 1.9444 % (at most 3), 13.6 mV at u_energy_store.g_memory[0].u_sram.u_macro
+            pass drop/VSS 2.2343 % (at most 3), 15.6 mV at u_energy_store.g_memory[0].u_sram.u_macro
+            fail pending/* nothing fails under the pending row clu:ir: remove the row
+    FAIL  mutants      2 of 3 items passed            29 of 30 caught, 18 of 20 in control logic
+    FAIL  coverage     3 of 4 items passed            lines 99.43%, branches 98.86%
+    FAIL  gatesim      14 of 15 items passed          all seven runs on both netlists, from three seeds and all ones
+    FAIL  power        4 of 5 items passed            57.95 mW on test=workload at TT, 49.2 mW of it in the SRAMs
+    FAIL  goals        2 of 3 items passed            latency 160 cycles (at most 192), interval 96 (at most 96)
+    figures: bench_latency_cycles=160 bench_region_interval_cycles=96 die_area_um2=41166 power_mw=57.946
+             setup_slack_ns=0.08625 hold_slack_ns=0.008358
+    SIGNOFF FAIL clu (not signed off): 21 passed; failed: bench, coverage, mutants, gatesim, power, ir, goals, record
+
+The open-items list was removed after this run. The three surviving mutants are a sorter lane that only
+acts when four seeds of one beat merge (their weakest never reaches a record), a restart step of the table
+read-back that only moves its completion time within the specified bound, and a table enable stuck on,
+which re-reads a held address that nothing uses. The uncovered lines are the full case's default in the
+register block and two branches that need the APB request to fall within two core cycles of being seen.
+
+Not done: a confirming whole run after the list was removed, which would give SIGNOFF PASS if nothing else
+moves. The die-area goal was added to the configuration after this run started, so it was not judged here
+(41,166 um² against 41,167).
