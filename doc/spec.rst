@@ -547,6 +547,9 @@ tile has two gates:
   window, or the core reset (so that the synchronous reset reaches the flags)
 * the snapshot gate, enabled only by the snapshot strobe
 
+At six rows that is 24 tiles and 48 gates. The RTL names the RVT cell, and the clock tree stage swaps each gate
+for its SLVT twin (``ICGx2_ASAP7_75t_SL``) to shorten the insertion delay.
+
 Clock-domain crossings
 ----------------------
 

@@ -2,8 +2,8 @@ Trial placement and the choice of ETA_ROWS
 ==========================================
 
 Runs of 2026-12-19, synthesis and the flow through detailed placement (``make place``, 8 threads), from
-commit 16a7217 (RTL at ``ETA_ROWS`` = 8) and from the same flow with ``ETA_ROWS`` = 6 (commit that follows
-c4704b7). Timing is at the slow corner with the func constraints, 5% OCV, scan flops and ideal clocks.
+commit 16a7217 (RTL at ``ETA_ROWS`` = 8) and from the same flow with ``ETA_ROWS`` = 6 (commit
+2f9d10c). Timing is at the slow corner with the func constraints, 5% OCV, scan flops and ideal clocks.
 
 Counts
 ------
@@ -46,7 +46,7 @@ Projection to routing
 
 The growth after placement was projected per unit from the netlist:
 
-* clock tree: 96 tile gates exist already; about 200 to 300 buffers for the trunk and the leaves
+* clock tree: the 48 tile and snapshot gates exist already; about 200 to 300 buffers for the trunk and the leaves
 * scan shift hold: the QN to SI links are short, so a large share of the 7,301 flops may need a hold buffer at
   the fast corner, about 1,500 to 2,000 cells
 * SRAM input hold: about 50 ps at every fakeram input, met once per bit at the write-bus root (256 bits) and at
