@@ -107,3 +107,15 @@ the diagnosis and the fix.
      - 7,614
      - 55,370
      - ``signoff.rst``
+   * - 2026-12-20 03:50 confirming whole sign-off
+     - 56876ee
+     - 6
+     - SIGNOFF PASS
+     - +86.3
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 7,614
+     - 55,370
+     - ``signoff.rst``

@@ -113,6 +113,51 @@ read-back that only moves its completion time within the specified bound, and a 
 which re-reads a held address that nothing uses. The uncovered lines are the full case's default in the
 register block and two branches that need the APB request to fall within two core cycles of being seen.
 
-Not done: a confirming whole run after the list was removed, which would give SIGNOFF PASS if nothing else
-moves. The die-area goal was added to the configuration after this run started, so it was not judged here
+The die-area goal was added to the configuration after this run started, so it was not judged here
 (41,166 um² against 41,167).
+
+Confirming run, 2026-12-20 03:50, from 56876ee
+----------------------------------------------
+
+The same layout, with the open-items list removed and the die-area goal added, at 14 threads:
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 76 s
+    PASS  size         2 of 2 items passed, 78 s
+    PASS  structure    7 of 7 items passed, 90 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  crossings    7 of 7 items passed, 246 s
+    PASS  bench        11 of 11 items passed, 359 s
+    PASS  equiv        6 of 6 items passed, 359 s
+    PASS  coverage     3 of 3 items passed, 381 s
+    PASS  placement    4 of 4 items passed, 466 s
+    PASS  grid         7 of 7 items passed, 550 s
+    PASS  lvs          7 of 7 items passed, 631 s
+    PASS  rtl          7 of 7 items passed, 685 s
+    PASS  electrical   13 of 13 items passed, 797 s
+    PASS  parasitics   3 of 3 items passed, 801 s
+    PASS  slack        36 of 36 items passed, 803 s
+    PASS  corners      11 of 11 items passed, 803 s
+    PASS  macros       11 of 11 items passed, 978 s
+    PASS  gatesim      14 of 14 items passed, 1132 s
+    PASS  power        4 of 4 items passed, 1237 s
+    PASS  routing      5 of 5 items passed, 1512 s
+    PASS  exceptions   3 of 3 items passed, 1564 s
+    PASS  constrained  19 of 19 items passed, 1564 s
+    PASS  clocks       16 of 16 items passed, 1564 s
+    PASS  sdc          21 of 21 items passed, 1565 s
+    PASS  drc          3 of 3 items passed, 1606 s
+    PASS  ir           2 of 2 items passed, 1652 s
+    PASS  mutants      2 of 2 items passed, 1667 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS clu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures replace the earlier ones in ``runs/signoff.csv``.
+
