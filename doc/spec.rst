@@ -602,9 +602,10 @@ site and row grid, and a die of 231.012 by 178.2 um (41,166 um²) with the 1.08 
 fixed from RTL freeze on, and the sign-off configuration holds the die area to it as a goal. Routed in it, the
 block measured 52.0% (run record "Sign-off runs on the routed design").
 
-Cell area grows by 8 to 24% from the placed scan netlist to the routed block. Until the first routed run
-measures it, the placed design before the clock tree is held to at most 50.4% utilization in this outline,
-which is what 8% growth (the least expected) brings to 52%.
+Cell area was expected to grow by 8 to 24% from the placed scan netlist to the routed block. The routed run
+in this outline (2026-12-20, commit 56876ee) measured much less: 51.48% placed and 51.98% routed, since the
+placement stage already repairs slew and capacitance. The clock tree and the hold buffers added 0.50 points,
+so the placed design before the clock tree is held to at most 51.5% utilization in this outline.
 
 Macros
 ------

@@ -2,11 +2,11 @@
 set target(die_aspect) 1.3                ;# width over height
 set target(die_aspect_tolerance) 0.02     ;# relative, for rounding to rows and tracks
 
-# The outline holds the routed cells, taps and macros at 52%. Cell area grows by 8 to 24% from the placed
-# scan netlist to the routed block, so until a routed run measures it the placed design is held to what the
-# least growth, 8%, brings to 52%.
+# The outline holds the routed cells, taps and macros at 52%. The routed layout of 2026-12-20 (commit 56876ee)
+# measured the growth from the placed scan netlist to the routed block: 51.48% placed, 51.98% routed, so the
+# clock tree and the hold buffers added 0.50 points. The placed design is held to 52% less that growth.
 set target(routed_utilization_pct) 52.0
-set target(placed_utilization_pct) 50.4
+set target(placed_utilization_pct) 51.5
 
 # MACROS
 # The fakeram pins lie on one vertical edge in M4, so the macros are never turned by 90 degrees.
