@@ -556,6 +556,17 @@ proc region_snake {} {
     return [flat_cells $list]
 }
 
+# A seed and a straight run of grow cells along one row, the rest class other. The cell after the run is
+# reached in iteration length + 1, so a run of 18 leaves iteration 20 as the first that changes nothing
+# (converged, iteration 20) and a run of 19 changes a cell in iteration 20 (not converged).
+proc region_settle {eta phi length} {
+    set list [list $eta $phi 2000 0]
+    for {set step 1} {$step <= $length} {incr step} {
+        lappend list $eta [expr {($phi + $step) % 32}] 300 0
+    }
+    return [flat_cells $list]
+}
+
 # Energy extremes: the whole region one cluster at 8191.
 proc region_full_positive {} {
     set cells [dict create]
@@ -620,7 +631,7 @@ proc region_seed_count {count {arm 1}} {
 # CLUSTERS
 
 proc case_clusters {} {
-    global boundary
+    global boundary last_row
     set seed 2002
     expr {srand($seed)}
     set tables [flat_tables {0 3 6}]
@@ -632,7 +643,9 @@ proc case_clusters {} {
         6 [region_many_seeds] 0 [region_ties] 3 [region_snake] 6 [region_full_positive] 0 [region_extreme_phi] \
         3 [region_sigma] 6 [region_no_seeds] 0 [region_seed_count 0] 3 [region_seed_count 5] \
         6 [region_seed_count 12] 0 [region_seed_count 13] 3 [region_seed_count 16] \
-        6 [region_seed_count 5] 0 [region_seed_count 12 3] 3 [region_snake]]
+        6 [region_seed_count 5] 0 [region_seed_count 12 3] 3 [region_snake] \
+        0 [region_settle 0 0 18] 3 [region_settle 0 0 19] 6 [region_settle $last_row 20 18] \
+        0 [region_settle $last_row 20 19] 3 [region_settle 0 0 18]]
     set at 0
     foreach {region cells} $group0 {
         place lines $at $region [region_data $cells]
@@ -939,6 +952,9 @@ proc case_array_clusters {} {
     lappend regions [array_region [region_merge_pairs] $table 1 1]
     lappend regions [array_region [region_extreme_phi] $table 2]
     lappend regions [array_region [region_sigma] $table 0]
+    lappend regions [array_region [region_settle 0 0 18] $table 0]
+    lappend regions [array_region [region_settle 0 0 19] $table 0]
+    lappend regions [array_region [region_settle 0 0 18] $table 0 0 1]
     write_array_case array_clusters $regions $seed
 }
 
