@@ -161,3 +161,23 @@ The same layout, with the open-items list removed and the die-area goal added, a
 
 Its figures replace the earlier ones in ``runs/signoff.csv``.
 
+
+Room for the late change at the tile gates, 2026-12-20
+------------------------------------------------------
+
+The targets check gained an item, ``gate enables``: the slow-corner setup slack from the window strobe's
+register to the enable of each of the 24 tile clock gates, with propagated clocks and the routed
+parasitics, which the late change's enable gate will extend. Run on the routed layout of 56876ee with its
+extracted SPEF (``SPEF=build/clu/final/clu_slow.spef make -f ci.mk check-targets``, 8 threads):
+
+::
+
+    PASS  gate enables      window strobe to 24 tile gates: worst slow slack 490 ps at u_label_array.g_tile_row[5].g_tile[0].u_gate.u_icg/ENA (at least 150 ps); all-clear register 23 um from the strobe's
+
+Every other item of the check gave the figures above. With the bound raised to 600 ps in a scratch copy of
+the targets, the item failed as it should:
+
+::
+
+    FAIL  gate enables      window strobe to 24 tile gates: worst slow slack 490 ps at u_label_array.g_tile_row[5].g_tile[0].u_gate.u_icg/ENA (at least 600 ps); all-clear register 23 um from the strobe's
+    TARGETS FAIL (1)

@@ -210,4 +210,41 @@ foreach corner $corners {
     }
 }
 
+# TILE GATE ENABLES
+# The late change closes the label array's tile gates with window and not the registered all-clear. It adds one
+# gate where the window strobe enters each tile's enable, fed from the all-clear register, whose own path
+# starts at a clock edge like the strobe's. The strobe's path to every tile gate must therefore leave room for
+# that gate and the all-clear's wire to it, at the slow corner with propagated clocks, where the gates' clock
+# comes earlier than the registers' that launch the strobe.
+item "gate enables" {
+    set launch [get_cells $target(window_register)]
+    set all_clear [get_cells $target(all_clear_register)]
+    if {[llength $launch] != 1 || [llength $all_clear] != 1} {
+        error "window register or all-clear register not found"
+    }
+    set pins [get_pins $target(tile_gate_enables)]
+    if {[llength $pins] != $target(tile_gates)} {
+        error "[llength $pins] tile gate enables, $target(tile_gates) planned"
+    }
+    set worst {}
+    set worst_pin {}
+    foreach pin $pins {
+        set paths [find_timing_paths -from $launch -to $pin -path_delay max -corner slow]
+        if {[llength $paths] == 0} {
+            error "no path from the window register to [get_full_name $pin]"
+        }
+        set slack [get_property [lindex $paths 0] slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    set a [[[ord::get_db_block] findInst [get_full_name $launch]] getLocation]
+    set b [[[ord::get_db_block] findInst [get_full_name $all_clear]] getLocation]
+    set apart [block_um $block [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]]
+    judge [expr {$worst >= $target(gate_enable_allowance_ps)}] "gate enables" \
+        [format "window strobe to %d tile gates: worst slow slack %.0f ps at %s (at least %.0f ps); all-clear register %.0f um from the strobe's" \
+            [llength $pins] $worst $worst_pin $target(gate_enable_allowance_ps) $apart]
+}
+
 finish TARGETS

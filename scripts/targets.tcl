@@ -46,3 +46,13 @@ set target(limits_file) signoff/clu.limits.toml   ;# its 'cells' entry is the lo
 set target(slvt_share_pct) 32.0
 set target(insertion_delay_ps) 350.0      ;# the router and the merger are matched to this
 set target(clock_skew_ps) 80.0            ;# over every sink, the macros' clock pins included
+
+# LATE CHANGE
+# Room that the window strobe's path to each tile gate leaves for the late change's enable: one two-input
+# gate (about 40 ps at the slow corner) and the wire from the all-clear register, with the rest for the
+# buffers that the change may need.
+set target(window_register) u_sequencer.window_en*
+set target(all_clear_register) u_label_array.all_clear_q*
+set target(tile_gate_enables) u_label_array.g_tile_row*.g_tile*.u_gate.u_icg/ENA
+set target(tile_gates) 24
+set target(gate_enable_allowance_ps) 150.0
