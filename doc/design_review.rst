@@ -6,7 +6,9 @@ Oristano-CLU finds topological cell clusters in one slice of the trigger process
 cycles at 850 MHz on ASAP7. Its plan (Oristano-CLU architecture) was reviewed against the requirements
 before design work, by working concrete cases through it and recomputing its budgets. Rows R1 to R10 are
 the faults found there (Design review of the plan, sections Serious and Minor), with the fix now in the
-specification. Rows D1 and D2 are places where this project departs from the plan's wording. A row stays
+specification. Rows D1 and D2 are places where this project departs from the plan's wording. Rows S1 to S5
+come from a second reading of the plan against the requirements, in which nothing was run; each was then
+tried on this design with the test or check that it names. A row stays
 open until the test or run that covers it exists in the project and passes. The status column gives what
 has passed and where, as of the sign-off runs of 2026-12-20.
 
@@ -125,3 +127,59 @@ Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test
      - Record j leaves in cycle B + 104 + j, a latency of B + 103 + n cycles for n records.
      - ``+test=workload`` (latency and region interval) and ``+test=clusters`` (the cycle of every record)
      - passes on the RTL (bench): latency 160 cycles, interval 96
+   * - S1
+     - The plan's ready level also falls while the core holds an access it has not acknowledged: for up to
+       64 cycles when a table command waits for the classifier, and for a cycle or two on every register
+       access. The bridge then ends the access with ``pslverr``, and for a short pulse only at some ``pclk``
+       phases, so a write that took effect can be reported as failed.
+     - serious
+     - As D1: the level is 0 only from a core reset until the core has seen the request low.
+     - ``+test=contention`` (a table write that waits through its table's ingest, and table reads at 16
+       offsets across a ``pclk`` period, end without ``pslverr``); every register access of every run fails
+       the run if it ends with ``pslverr``
+     - passes on the RTL (bench); already handled by the fix of D1
+   * - S2
+     - A region whose first iteration without a change is the 20th. If the region context copied the converged
+       bit at the edge at which the all-clear register takes the 20th iteration's flags, the record would
+       say not converged, and after the late change it would carry a stale iteration.
+     - minor
+     - The snapshot and the context copy come in cycle B + 33, one cycle after the all-clear of the 20th
+       iteration is registered (B + 32). After the late change the context takes the value that the
+       iteration capture takes at that same edge, so an iteration of 20 is copied.
+     - ``+test=clusters`` (a seed with a run of 18 grow cells, converged with iteration 20 in the late
+       change's expected records, and with a run of 19, not converged, in the first and last rows with phi
+       wrap, between regions of the other kind); ``tests/array`` case ``array_clusters`` (the same regions,
+       all-clear on every cycle against the model)
+     - passes on the RTL (bench and array test); the iteration is open until the late change is built
+   * - S3
+     - If the late change fed the all-clear tree's result into the tile gates in the same cycle, the base
+       could spend the whole cycle on the tree, and the new enable logic, its fan-out to 24 gates and the
+       gates' earlier clock would no longer fit once the tree is frozen.
+     - serious
+     - The late change takes the enable from the all-clear register, so its new path starts at a clock
+       edge, and the tree's path to that register is unchanged. The window strobe's path to every tile
+       gate, which the new gate extends, must keep 150 ps of slack at the slow corner in the base.
+     - ``make check-targets``, item ``gate enables`` (slack from the window strobe's register to each tile
+       gate's enable, propagated clocks, routed parasitics)
+     - passes on the routed base: worst slack 490 ps, the all-clear register 23 um from the strobe's
+       (``runs/signoff.rst``); the late change's own timing is open until it is built
+   * - S4
+     - After an APB reset the bridge's copy of the ready level reads 0 from its reset value. One rule of the
+       plan then refuses an access with ``pslverr``; another makes it wait until the level has been
+       sampled high. A bridge and a bench that each follow one rule disagree.
+     - minor
+     - For two ``pclk`` edges after an APB reset the synchronizers hold no real sample and an access waits.
+       From then on a 0 means core reset and refuses the access.
+     - ``+test=apb_reset`` (a read in the first ``pclk`` cycle after APB resets of several lengths is
+       served without ``pslverr``) and ``+test=core_reset`` (accesses during a core reset are refused)
+     - passes on the RTL (bench)
+   * - S5
+     - The plan leaves the reset value of the core's request synchronizer open. Reset to 0, a short core
+       reset makes the core see the request low and raise ready; the request still held by the bridge is
+       then taken as a new one with the table address and staging words cleared, and zeros are written to
+       table 0, word 0, without ``pslverr``.
+     - serious
+     - The core's request synchronizer resets to request high, so only a real low sample raises ready.
+     - ``+test=core_reset`` (table write commands meet core resets of 1 to 12 cycles at 9 phases each; every
+       one ends with ``pslverr``, and a region that reads table 0, word 0, is classified as before)
+     - passes on the RTL (bench)

@@ -264,7 +264,10 @@ at a time and accesses are carried out in bus order.
 * The core also drives a ready level to the bridge. It is 0 from any core reset until the core has seen the
   request low, and 1 otherwise. While the bridge's synchronized copy is 0, it ends a waiting access, or a
   new one, with ``pslverr`` = 1 and drops its request. Until two edges after an APB reset the synchronized
-  copies hold no real sample, and the bridge makes an access wait rather than refuse it.
+  copies hold no real sample, and the bridge makes an access wait rather than refuse it. The core's
+  synchronizer of the request resets to request high, so after a core reset only a real low sample of the
+  request raises the level, and a request that was up across the reset is refused, never taken as new with
+  the registers cleared.
 * If ``psel`` or ``penable`` falls while the request is up, which only a master reset on its own can cause,
   the bridge drops the request without a response.
 

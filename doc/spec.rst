@@ -176,6 +176,11 @@ The converged bit of a region is all-clear after the flags of the 20th iteration
 when some iteration of the window changed nothing, since the labels cannot move after that. A region whose
 converged bit is 0 increments ``CNT_NOCONV`` and sets ``STATUS.NOCONV``.
 
+The 20th iteration runs in cycle B + 31, its flags are reduced into the all-clear register at the end of
+cycle B + 32, and the summer copies the converged bit from that register at the snapshot, at the end of
+cycle B + 33. A region whose first iteration without a change is the 20th is therefore converged. The flags
+hold until the next rank load, so the all-clear is still qualified by this window in the snapshot cycle.
+
 Window length
 -------------
 
@@ -693,12 +698,18 @@ things:
 
 * The array's label, class and flag gates stay closed in every window cycle in which all-clear is 1, that
   is from the cycle after the registered flags are all clear until the next region loads. Their enable
-  becomes a class write to the tile, the rank load, or the window and not all-clear. The enable must reach
-  every tile gate in one cycle from the all-clear root at the array centre. The snapshot gates are
-  untouched, so the snapshot still happens.
+  becomes a class write to the tile, the rank load, or the window and not all-clear. The enable is taken
+  from the all-clear register at the array centre, never from the tree ahead of it, so the new path starts
+  at a clock edge and must reach every tile gate in one cycle; the tree's own path is unchanged. The gates
+  then close one iteration after the first iteration without a change, which changes nothing either. The
+  base keeps room for the new gate: the window strobe's path to every tile gate has at least 150 ps of slack
+  at the slow corner (targets check, item ``gate enables``). The snapshot gates are untouched, so the
+  snapshot still happens.
 * The record's iteration field carries the converging iteration, the number (1 to 20) of the first window
   iteration that changed nothing, or 0 when the region did not converge. It takes a 5-bit capture
-  register and its 5-bit copy in the region context.
+  register and its 5-bit copy in the region context. The copy is made at the snapshot edge and takes the
+  value that the capture register takes at that same edge, so a region whose first iteration without a
+  change is the 20th carries 20.
 
 The revision field of the ID register changes with it (interface document, section APB registers).
 
