@@ -42,3 +42,24 @@ $(EQUIV_DIR)/placed.v: FORCE
 $(EQUIV_DIR)/final.v: FORCE
 	@mkdir -p $(@D)
 	$(call equiv_netlist,$(FINAL_NETLIST),$@)
+
+# SECOND REVISION
+# The patched RTL against the changed layout's netlist, in the second revision's build folder.
+ECO_EQUIV_DIR := $(ECO)/equiv
+ECO_EQUIV_LIBS := $(addprefix $(ECO_EQUIV_DIR)/lib/,$(EQUIV_LIB_NAMES))
+equiv_eco_run = cd "$$(readlink -f $(ECO))" && $(EQUIV) $(EQUIV_FLAGS) $(CURDIR)/$(1)
+
+$(ECO_EQUIV_DIR)/lib/%: $(EQUIV_LIB_SOURCE)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_EQUIV_DIR)/clu_ref.v: $(ECO_DESIGN_JSON) $(ECO_RTL_FILES) tools/equiv.mk
+	@mkdir -p $(@D)
+	$(SYNTH) ref --top clu --threads $(EQUIV_THREADS) \
+	    --lib $(EQUIV_LIB_SOURCE)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	    --lib $(EQUIV_LIB_SOURCE)/fakeram7_64x256.lib --lib $(EQUIV_LIB_SOURCE)/fakeram7_128x64.lib \
+	    --remove-port scan_out --findings $(ECO_EQUIV_DIR)/clu_ref.findings -o $@ $(ECO_RTL_FILES)
+
+$(ECO_EQUIV_DIR)/final.v: FORCE
+	@mkdir -p $(@D)
+	$(call equiv_netlist,$(ECO_FINAL)/clu.v,$@)
