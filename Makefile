@@ -15,6 +15,14 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl
 
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
+# The second revision: the RTL patched in a copy, and the layout changed by a script on the first one's.
+ECO := build/eco
+ECO_RTL := $(ECO)/rtl
+ECO_RTL_FILES := $(addprefix $(ECO_RTL)/,$(notdir $(RTL_FILES)))
+ECO_FINAL := $(ECO)/final
+ECO_DESIGN_JSON := $(ECO)/design.json
+ECO_PATCH := eco/late_change.patch
+
 .PHONY: synth floorplan place picture cts route final gds layout_picture clean FORCE
 
 synth: $(BUILD)/synth/clu.v
@@ -88,6 +96,47 @@ $(FINAL)/clu.odb $(FINAL)/clu.def $(FINAL)/clu.v &: $(STAMPS)/final.md5
 $(FINAL)/clu.gds: $(STAMPS)/gds.md5
 	$(PYTHON_EXE) flow/gds.py $(FINAL)/clu.def $@ 2>&1 | tee $(LOGS)/gds.log
 
+# LATE CHANGE
+# The frozen RTL is patched in a copy, and the patched copy is synthesized for the sign-off of the second
+# revision. The layout change itself is a script on the frozen routed database.
+
+.PHONY: eco_rtl eco_synth eco eco_gds eco_picture
+
+eco_rtl: $(ECO_DESIGN_JSON)
+eco_synth: $(ECO)/synth/clu.v
+eco: $(ECO_FINAL)/clu.odb
+eco_gds: $(ECO_FINAL)/clu.gds
+eco_picture: $(ECO_FINAL)/layout.png
+
+$(STAMPS)/eco_rtl.md5: $(DESIGN_JSON) $(RTL_FILES) $(ECO_PATCH)
+$(STAMPS)/eco_synth.md5: $(ECO_DESIGN_JSON) $(ECO_RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FUNC) tools/tools.mk
+$(STAMPS)/eco.md5: $(FINAL)/clu.odb flow/eco.tcl $(FLOW_COMMON) $(SDC_FUNC)
+$(STAMPS)/eco_gds.md5: $(ECO_FINAL)/clu.def flow/gds.py flow/settings.tcl
+
+$(ECO_DESIGN_JSON): $(STAMPS)/eco_rtl.md5
+	rm -rf $(ECO_RTL)
+	mkdir -p $(ECO_RTL)
+	cp $(RTL_FILES) $(ECO_RTL)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_RTL) < $(ECO_PATCH)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["files"] = [sys.argv[2] + "/" + f.split("/")[-1] for f in d["files"]]; json.dump(d, open(sys.argv[3], "w"), indent=2)' $(DESIGN_JSON) $(ECO_RTL) $@
+
+$(ECO_RTL_FILES): $(ECO_DESIGN_JSON) ;
+
+$(ECO)/synth/clu.v: $(STAMPS)/eco_synth.md5
+	@mkdir -p $(LOGS)
+	$(call synth_run,$(ECO_DESIGN_JSON),$(@D),$(SDC_FUNC)) 2>&1 | tee $(LOGS)/eco_synth.log
+
+$(ECO_FINAL)/clu.odb $(ECO_FINAL)/clu.def $(ECO_FINAL)/clu.v &: $(STAMPS)/eco.md5
+	@mkdir -p $(LOGS)
+	$(call pnr_run,flow/eco.tcl,$(LOGS)/eco.log)
+
+$(ECO_FINAL)/clu.gds: $(STAMPS)/eco_gds.md5
+	$(PYTHON_EXE) flow/gds.py $(ECO_FINAL)/clu.def $@ 2>&1 | tee $(LOGS)/eco_gds.log
+
+$(ECO_FINAL)/layout.png: $(ECO_FINAL)/clu.def flow/layout_picture.tcl
+	FINAL_DIR=$(ECO_FINAL) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/layout_picture.tcl 2>&1 \
+	    | tee $(LOGS)/eco_layout_picture.log
+
 # PICTURES
 $(BUILD)/placement.png: $(BUILD)/placed.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
@@ -140,19 +189,25 @@ bench-sim:
 	done
 
 # SIGN-OFF
-# The whole sign-off run on the final layout, then the project's own checks of what it does not measure.
-# Every step runs, and the target fails at the end if any of them failed.
+# The whole sign-off run on each revision's final layout, then the project's own checks of what it does not
+# measure. Every step runs, and the target fails at the end if any of them failed.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_OUT := build/signoff/clu
+SIGNOFF_ECO_OUT := build/signoff/clu_eco
 SIGNOFF_RECORD ?=
 
 .PHONY: signoff
 
-signoff: gds layout_picture
+signoff: gds layout_picture eco_gds eco_picture
 	status=0; \
 	signoff run signoff/clu.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) check-targets || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) reset-xcheck XCHECK_NETLIST=$(FINAL)/clu.v || status=1; \
 	$(MAKE) equiv-final || status=1; \
+	signoff run signoff/clu_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_ECO_OUT) || status=1; \
+	TARGETS_CONFIG=signoff/clu_eco.toml $(MAKE) check-targets || status=1; \
+	$(MAKE) scan-shift FINAL_NETLIST=$(ECO_FINAL)/clu.v || status=1; \
+	RTL_DIR=$(ECO_RTL) $(MAKE) reset-xcheck XCHECK_NETLIST=$(ECO_FINAL)/clu.v || status=1; \
+	$(MAKE) equiv-eco || status=1; \
 	exit $$status

@@ -8,11 +8,12 @@ PLACED_NETLIST := build/clu/placed.v
 FINAL_NETLIST ?= build/clu/final/clu.v
 EQUIV_JOB := tools/equiv_placed.yaml
 EQUIV_FINAL_JOB := tools/equiv_final.yaml
+EQUIV_ECO_JOB := tools/equiv_eco.yaml
 check_run = $(OPENROAD) -threads $(CI_THREADS) -exit -no_init -no_splash
 
 include tools/equiv.mk
 
-.PHONY: ci check-placed equiv-placed equiv-final check-floorplan check-targets scan-shift reset-xcheck
+.PHONY: ci check-placed equiv-placed equiv-final equiv-eco check-floorplan check-targets scan-shift reset-xcheck
 
 # Each step runs only when the one before has passed.
 ci:
@@ -44,6 +45,10 @@ check-targets:
 
 equiv-final: $(EQUIV_REF) $(EQUIV_DIR)/final.v $(EQUIV_LIBS)
 	$(call equiv_run,$(EQUIV_FINAL_JOB))
+
+# The second revision's netlist against the patched RTL.
+equiv-eco: $(ECO_EQUIV_DIR)/clu_ref.v $(ECO_EQUIV_DIR)/final.v $(ECO_EQUIV_LIBS)
+	$(call equiv_eco_run,$(EQUIV_ECO_JOB))
 
 scan-shift:
 	scripts/scan_shift_sim $(FINAL_NETLIST)

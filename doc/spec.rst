@@ -714,12 +714,41 @@ things:
 The revision field of the ID register changes with it (interface document, section APB registers).
 
 Everything the change needs is in the base so that it stays small. The tile gates and the separate snapshot
-gates, the registered changed flags, the one-cycle all-clear tree and its rank-load qualifier, the window
-counter and the iteration field are all there, and the base drives the field with 0. Because labels do not
+gates, the registered changed flags, the one-cycle all-clear tree and its rank-load qualifier, the
+sequencer's cycle counter (from which the iteration number is taken) and the iteration field are all there,
+and the base drives the field with 0. Because labels do not
 move once an iteration has changed nothing, closing the gates leaves the array's contents and every record
 field other than the iteration as they are on every cycle. The clock tree stays frozen, at most 300 cells
 may be added or moved, and the new flops join existing clock leaves and scan chains. The change is a patch
 and a script on the frozen database, with its own sign-off configuration under the same limits.
+
+Second revision
+---------------
+
+The change is a patch of the RTL (``eco/late_change.patch``), which make applies to a copy of the frozen
+RTL, and a layout script (``flow/eco.tcl``) that edits the frozen routed database. Its RTL is:
+
+* ``clu_label_array``: the tile enable takes ``window_en & ~all_clear_q`` in place of ``window_en``.
+* ``clu_sequencer``: a 5-bit capture register. All-clear in cycle c holds the flags of iteration
+  c - (B + 13), so from the window's first cycle on, the first cycle with all-clear set gives the iteration
+  number from the low bits of the cycle counter. The register clears at each region start, and the
+  sequencer's iteration output is the value that the register takes at the coming edge.
+* ``clu_summer``: a 5-bit copy in the region context, taken at the snapshot, and a 5-bit output register
+  that drives bits 4 to 0 of the record, cleared by the core reset and between records.
+* ``clu_regs``: revision 0x02 in the ID register.
+
+The script finds every object by name or by tracing the netlist, so it fails rather than edit the wrong
+cell. In the layout the window strobe reaches the 24 tile gates through buffers and the enable logic, which
+synthesis merged with the class-write and rank-load terms. Each gate of that logic that the strobe reaches
+takes the gated strobe (one OR gate of the strobe's complement and the all-clear register, and an inverter
+for the other polarity), and a gate that also feeds other logic is copied for the tile gates. The ID change
+removes the ID select from the AND that forms bit 8 of the read data and adds it to bit 9 through one AND
+gate. The five ties of the iteration field give way to the new output registers and their port buffers.
+
+Each new register stands in front of the nearest scan register on the core clock, takes its clock leaf and
+scan enable, and takes over its scan input, so chains grow by at most five registers and the clock tree
+gains only loads. Existing cells are held in place while the new ones go to the nearest free sites, and
+only the nets whose pins changed are routed again. The figures are in the run record of the late change.
 
 
 RTL freeze

@@ -11,7 +11,7 @@ proc read_text {file} {
 }
 
 set settings_file [expr {[info exists env(SETTINGS)] ? $env(SETTINGS) : "flow/settings.tcl"}]
-set config_file [expr {[info exists env(SIGNOFF_CONFIG)] ? $env(SIGNOFF_CONFIG) : "signoff/clu.toml"}]
+set config_file [expr {[info exists env(TARGETS_CONFIG)] ? $env(TARGETS_CONFIG) : "signoff/clu.toml"}]
 if {[catch {
     set config [read_text $config_file]
     if {[info exists env(DEF)]} {
