@@ -110,7 +110,7 @@ eco_picture: $(ECO_FINAL)/layout.png
 
 $(STAMPS)/eco_rtl.md5: $(DESIGN_JSON) $(RTL_FILES) $(ECO_PATCH)
 $(STAMPS)/eco_synth.md5: $(ECO_DESIGN_JSON) $(ECO_RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FUNC) tools/tools.mk
-$(STAMPS)/eco.md5: $(FINAL)/clu.odb flow/eco.tcl $(FLOW_COMMON) $(SDC_FUNC)
+$(STAMPS)/eco.md5: $(FINAL)/clu.odb flow/eco.tcl $(FLOW_COMMON) $(SDC_FUNC) $(PNR_HOOKS)
 $(STAMPS)/eco_gds.md5: $(ECO_FINAL)/clu.def flow/gds.py flow/settings.tcl
 
 $(ECO_DESIGN_JSON): $(STAMPS)/eco_rtl.md5
@@ -149,6 +149,7 @@ clean::
 
 -include tests/tests.mk
 include ci.mk
+include tools/equiv_cell.mk
 
 # TOP-LEVEL TESTBENCH
 # Every run listed in the design description, from the project's root. The kit's clock-gate model needs

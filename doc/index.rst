@@ -12,3 +12,5 @@ SRAM macros, and an APB3 port on its own 100 MHz clock.
 * `Interface <interface.rst>`_: ports, port timing, streams, APB registers, resets and requests that meet.
 * `Design review <design_review.rst>`_: the faults found in the plan, their fixes and the tests that cover
   them.
+* `Restructuring of the label recurrence <restructuring.rst>`_: the label cell's restructured minimum,
+  flag and offered label, why each is cycle-exact, and their proof.

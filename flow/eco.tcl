@@ -4,7 +4,20 @@ open_corner_stage final/$design_name
 set build_dir build/eco
 set final_dir $build_dir/final
 file mkdir $final_dir
-follow_edits
+
+# Without the tool layer's incremental step, OpenROAD's incremental routing places and routes the change.
+if {[info commands begin_change] eq ""} {
+    proc begin_change {} {
+        global_route -start_incremental
+    }
+    proc finish_change {} {
+        detailed_placement
+        global_route -end_incremental
+        detailed_route
+        return {}
+    }
+}
+begin_change
 
 # The late change: the label array's tile gates close once an iteration has changed nothing, the record carries
 # the first iteration without a change, and the ID register reads revision 2. The frozen routed database is
@@ -469,7 +482,7 @@ foreach inst [[block] getInsts] {
     }
 }
 global_connect
-set result [follow_edits -detailed]
+set result [finish_change]
 puts "Change placed and routed: $result"
 foreach inst $held {
     $inst setPlacementStatus PLACED
