@@ -18,7 +18,7 @@ include tools/equiv.mk
 # Each step runs only when the one before has passed.
 ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) test-model test-cases test-array equiv-cell
+	$(MAKE) test-model test-cases test-array test-array-eco equiv-cell
 	$(MAKE) place THREADS=$(CI_THREADS)
 	$(MAKE) check-placed
 	$(MAKE) equiv-placed

@@ -3,7 +3,7 @@ TCLSH ?= tclsh
 VERILATOR ?= verilator
 CASES_CHECK := build/model/cases_check
 
-.PHONY: test-model test-cases test-array test-array-sim
+.PHONY: test-model test-cases test-array test-array-eco test-array-sim
 
 test-model:
 	$(TCLSH) tests/model/model_test.tcl
@@ -17,6 +17,10 @@ test-cases:
 
 test-array:
 	VERILATOR=$(VERILATOR) TCLSH=$(TCLSH) tests/array/run.sh
+
+# The second revision's RTL, with its tile gates checked closed after all-clear in the window.
+test-array-eco: build/eco/design.json
+	VERILATOR=$(VERILATOR) TCLSH=$(TCLSH) tests/array/run.sh -rtl build/eco/rtl -revision 2
 
 test-array-sim:
 	$(if $(SIM),,$(error SIM is not defined, include tools/tools.mk first))

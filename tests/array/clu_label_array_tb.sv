@@ -11,10 +11,17 @@
 `define CELL_FLAG changed_q
 `endif
 
+// Design revision: 1 is the frozen RTL, 2 has the late change to the tile gate enables
+`ifndef ARRAY_REVISION
+`define ARRAY_REVISION 1
+`endif
+
 module clu_label_array_tb;
 
 parameter int ETA_ROWS = 8;
 localparam int CELLS = 32 * ETA_ROWS;
+localparam int TILES = 4 * ETA_ROWS;
+localparam int REVISION = `ARRAY_REVISION;
 localparam int MAX_LINES = 4096;
 localparam int REPORT_LIMIT = 20;
 
@@ -77,6 +84,26 @@ generate
 endgenerate
 `endif
 
+// CLOCK GATE PROBES
+// Rising edges of every tile clock and tile snapshot clock, counted without reset and read as differences.
+int unsigned tile_edges     [0:TILES-1];
+int unsigned snapshot_edges [0:TILES-1];
+
+`ifndef ARRAY_PORTS_ONLY
+genvar tile;
+generate
+    for (tile = 0; tile < TILES; tile = tile + 1) begin : g_gate_probe
+        always @(posedge u_dut.tile_clk[tile]) begin
+            tile_edges[tile]++;
+        end
+
+        always @(posedge u_dut.tile_snapshot_clk[tile]) begin
+            snapshot_edges[tile]++;
+        end
+    end
+endgenerate
+`endif
+
 // EXPECTED DATA
 logic [31:0]         case_config [0:3];
 logic [95:0]         stimulus    [0:MAX_LINES-1];
@@ -88,6 +115,9 @@ string folder;
 int lines;
 int errors = 0;
 int checks = 0;
+int gate_checks = 0;
+int quiet_cycles = 0;
+int busy_cycles = 0;
 
 task automatic report(input string text);
     errors++;
@@ -160,8 +190,99 @@ task automatic check_snapshot(input int n);
 `endif
 endtask
 
+// CLOCK GATE EXPECTATION
+// Taken at the falling edge once the line is driven, so all_clear is the registered value that the
+// coming rising edge sees.
+logic       gate_window;
+logic       gate_quiet;
+logic       gate_reset;
+logic       gate_rank;
+logic       gate_test;
+logic       gate_snapshot;
+logic [TILES-1:0] gate_write;
+int unsigned tile_edges_seen     [0:TILES-1];
+int unsigned snapshot_edges_seen [0:TILES-1];
+
+// Tile of a cell, from the folded column order: phi 4t..4t+3 and 28-4t..31-4t share tile t of the row
+function automatic int tile_of_cell(input int c);
+    int column;
+    column = c % 32;
+    return 4 * (c / 32) + ((column < 16) ? column / 4 : (31 - column) / 4);
+endfunction
+
+task automatic expect_gates();
+    gate_window   = window_en;
+    gate_quiet    = all_clear;
+    gate_reset    = ~rst_n;
+    gate_rank     = rank_we;
+    gate_test     = test_en;
+    gate_snapshot = snapshot;
+    gate_write    = '0;
+    if (class_we) begin
+        gate_write[tile_of_cell(4 * class_beat)] = 1'b1;
+    end
+endtask
+
+// Revision 1 clocks the tiles through the whole window. Revision 2 stops them in a window cycle
+// that starts with all-clear set, unless a class write, rank load or reset needs the edge.
+task automatic check_gates(input int n);
+`ifndef ARRAY_PORTS_ONLY
+    logic       window_open;
+    logic       tile_expected;
+    logic       snapshot_expected;
+    int unsigned tile_count;
+    int unsigned snapshot_count;
+    string condition;
+
+    window_open = gate_window & ((REVISION == 1) | ~gate_quiet);
+    snapshot_expected = gate_snapshot | gate_test;
+    if (gate_window && !gate_reset && !gate_rank) begin
+        if (gate_quiet) begin
+            quiet_cycles++;
+        end else begin
+            busy_cycles++;
+        end
+    end
+    condition = $sformatf("window %b all_clear %b rank %b reset %b", gate_window, gate_quiet, gate_rank, gate_reset);
+
+    for (int t = 0; t < TILES; t++) begin
+        tile_expected = gate_write[t] | gate_rank | gate_reset | gate_test | window_open;
+        tile_count = tile_edges[t] - tile_edges_seen[t];
+        snapshot_count = snapshot_edges[t] - snapshot_edges_seen[t];
+        tile_edges_seen[t] = tile_edges[t];
+        snapshot_edges_seen[t] = snapshot_edges[t];
+
+        // Before the first rising edge the gate latches have never been open, so a four-state
+        // simulator sees their initial X as an edge.
+        if (n == 0) begin
+            continue;
+        end
+
+        checks += 2;
+        gate_checks += 2;
+        if ({31'd0, tile_expected} !== tile_count) begin
+            report($sformatf("line %0d tile %0d (eta %0d): %0d tile clock edges, expected %0d (%s, class write %b)",
+                n, t, t / 4, tile_count, tile_expected, condition, gate_write[t]));
+        end
+        if ({31'd0, snapshot_expected} !== snapshot_count) begin
+            report($sformatf("line %0d tile %0d (eta %0d): %0d snapshot clock edges, expected %0d (snapshot %b)",
+                n, t, t / 4, snapshot_count, snapshot_expected, gate_snapshot));
+        end
+    end
+`endif
+endtask
+
 // RUN
 initial begin
+    if (REVISION != 1 && REVISION != 2) begin
+        $fatal(1, "ARRAY_REVISION %0d is not a revision of the array", REVISION);
+    end
+`ifdef ARRAY_PORTS_ONLY
+    // The revision 2 check reads the tile clocks, which the port-only mode leaves alone.
+    if (REVISION == 2) begin
+        $fatal(1, "the revision 2 clock gate check needs the tile clocks, not available with ARRAY_PORTS_ONLY");
+    end
+`endif
     if (!$value$plusargs("case=%s", folder)) begin
         $fatal(1, "no +case=FOLDER given");
     end
@@ -183,21 +304,31 @@ initial begin
 
     // inputs change at the falling edge, state is read there too
     drive(stimulus[0]);
+    expect_gates();
     for (int n = 0; n < lines; n++) begin
         @(negedge clk);
         compare(n);
+        check_gates(n);
         if (stimulus[n][5]) begin
             check_snapshot(n);
         end
         if (n + 1 < lines) begin
             drive(stimulus[n + 1]);
+            expect_gates();
         end
     end
 
-    $display("array %s: %0d cycles, %0d checks, %0d mismatches", folder, lines, checks, errors);
+    $display("array %s: revision %0d, %0d cycles, %0d checks (%0d of clock gates, %0d window cycles with all_clear 1, %0d with 0), %0d mismatches",
+        folder, REVISION, lines, checks, gate_checks, quiet_cycles, busy_cycles, errors);
     if (errors != 0 || checks == 0) begin
         $fatal(1, "array %s FAILED", folder);
     end
+`ifndef ARRAY_PORTS_ONLY
+    // A case without a window cycle of each kind would leave the gate check untested.
+    if (quiet_cycles == 0 || busy_cycles == 0) begin
+        $fatal(1, "array %s FAILED: the clock gates were not checked in window cycles with all_clear 1 and 0", folder);
+    end
+`endif
     $display("array %s PASSED", folder);
     $finish;
 end

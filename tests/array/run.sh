@@ -1,10 +1,14 @@
 #!/bin/bash
-# Usage: tests/array/run.sh [-sim] [-ports] [-rows N CASE_FOLDER...]
+# Usage: tests/array/run.sh [-sim] [-ports] [-rtl DIR] [-revision N] [-rows N] [CASE_FOLDER...]
 #   no folders: the committed array cases at 6 rows, then cases generated for 7 and 8 rows
+#     (revision 2: the committed cases at 6 rows only; -rows N: that row count only)
+#   -rtl DIR: take the array's modules from DIR (relative to the repository) instead of rtl, for example build/eco/rtl
+#   -revision N: check the tile clock gates as revision N enables them (1 frozen RTL, 2 late change)
 #   -sim: run in the simulator given by ARRAY_SIM (from $(SIM) in the make fragment) instead of Verilator
 #   -ports: check snap_label and all_clear only, without reading the cells' registers
 #   ARRAY_DUT_DIRS: folders searched for the array's modules, rtl by default
 #   ARRAY_CELL_NAMES: "LABEL CLASS FLAG" register names inside clu_label_cell, when they differ from the testbench's
+#   ARRAY_JOBS: Verilator build jobs, 4 by default
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -14,6 +18,8 @@ verilator=${VERILATOR:-verilator}
 tclsh=${TCLSH:-tclsh}
 simulator=""
 rows_given=""
+rtl_dirs=${ARRAY_DUT_DIRS:-rtl}
+revision=1
 folders=()
 defines=()
 
@@ -27,16 +33,40 @@ while [ $# -gt 0 ]; do
         -sim) simulator=${ARRAY_SIM:?ARRAY_SIM is not set}; shift ;;
         -rows) rows_given=$2; shift 2 ;;
         -ports) defines+=(+define+ARRAY_PORTS_ONLY); shift ;;
+        -rtl) rtl_dirs=${2:?-rtl needs a folder}; shift 2 ;;
+        -revision) revision=${2:?-revision needs a number}; shift 2 ;;
         *) folders+=("$1"); shift ;;
     esac
 done
 
-# Module search path: the design (ARRAY_DUT_DIRS, default rtl), the bench's models, the local clock-gate model
+case "$revision" in
+    1) ;;
+    2) build=${ARRAY_BUILD:-$root/build/array/revision2} ;;
+    *) echo "FAIL: revision $revision is not 1 or 2"; exit 1 ;;
+esac
+defines+=(+define+ARRAY_REVISION="$revision")
+
+# A missing design folder would leave the build to find the array elsewhere on the path.
+array_found=""
+for directory in $rtl_dirs; do
+    if [ ! -d "$directory" ]; then
+        echo "FAIL: design folder $directory not found"
+        exit 1
+    fi
+    [ -f "$directory/clu_label_array.v" ] && array_found=yes
+done
+if [ -z "$array_found" ]; then
+    echo "FAIL: no clu_label_array.v in $rtl_dirs"
+    exit 1
+fi
+
+# Module search path: the design (-rtl or ARRAY_DUT_DIRS, default rtl), the bench's models, the local clock-gate model
 search=()
-for directory in ${ARRAY_DUT_DIRS:-rtl} tb/models tests/array; do
+for directory in $rtl_dirs tb/models tests/array; do
     search+=(-y "$directory")
 done
 mkdir -p "$build"
+echo "array test: revision $revision, design in $rtl_dirs"
 passed=0
 failed=0
 
@@ -46,7 +76,7 @@ run_cases() {
     local binary="$build/verilator$rows/sim"
     if [ -z "$simulator" ]; then
         rm -rf "$build/verilator$rows"
-        if ! timeout 900 "$verilator" --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+        if ! timeout 900 "$verilator" --binary --timing -j "${ARRAY_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style \
                 --top-module clu_label_array_tb -GETA_ROWS="$rows" "${search[@]}" \
                 --Mdir "$build/verilator$rows" -o sim "${defines[@]}" tests/array/clu_label_array_tb.sv \
                 > "$build/build$rows.log" 2>&1; then
@@ -82,8 +112,18 @@ run_cases() {
 if [ ${#folders[@]} -gt 0 ]; then
     run_cases "${rows_given:-6}" "${folders[@]}"
 else
-    run_cases 6 tests/cases/array_random tests/cases/array_seeds tests/cases/array_clusters
-    for rows in 7 8; do
+    if [ -n "$rows_given" ]; then
+        row_counts=$rows_given
+    elif [ "$revision" = 2 ]; then
+        row_counts=6
+    else
+        row_counts="6 7 8"
+    fi
+    for rows in $row_counts; do
+        if [ "$rows" = 6 ]; then
+            run_cases 6 tests/cases/array_random tests/cases/array_seeds tests/cases/array_clusters
+            continue
+        fi
         generated="$build/cases$rows"
         rm -rf "$generated"
         if ! "$tclsh" model/gen_cases.tcl -eta "$rows" -out "$generated" \
