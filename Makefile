@@ -106,7 +106,7 @@ eco_rtl: $(ECO_DESIGN_JSON)
 eco_synth: $(ECO)/synth/clu.v
 eco: $(ECO_FINAL)/clu.odb
 eco_gds: $(ECO_FINAL)/clu.gds
-eco_picture: $(ECO_FINAL)/layout.png
+eco_picture: $(ECO_FINAL)/layout.png $(ECO_FINAL)/change.png
 
 $(STAMPS)/eco_rtl.md5: $(DESIGN_JSON) $(RTL_FILES) $(ECO_PATCH)
 $(STAMPS)/eco_synth.md5: $(ECO_DESIGN_JSON) $(ECO_RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FUNC) tools/tools.mk
@@ -137,6 +137,9 @@ $(ECO_FINAL)/layout.png: $(ECO_FINAL)/clu.def flow/layout_picture.tcl
 	FINAL_DIR=$(ECO_FINAL) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/layout_picture.tcl 2>&1 \
 	    | tee $(LOGS)/eco_layout_picture.log
 
+$(ECO_FINAL)/change.png: $(ECO_FINAL)/clu.def flow/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/eco_picture.tcl 2>&1 | tee $(LOGS)/eco_picture.log
+
 # PICTURES
 $(BUILD)/placement.png: $(BUILD)/placed.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
@@ -145,11 +148,12 @@ $(FINAL)/layout.png: $(FINAL)/clu.def flow/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/layout_picture.tcl 2>&1 | tee $(LOGS)/layout_picture.log
 
 clean::
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO)
 
 -include tests/tests.mk
 include ci.mk
 include tools/equiv_cell.mk
+include views.mk
 
 # TOP-LEVEL TESTBENCH
 # Every run listed in the design description, from the project's root. The kit's clock-gate model needs
@@ -199,7 +203,7 @@ SIGNOFF_RECORD ?=
 
 .PHONY: signoff
 
-signoff: gds layout_picture eco_gds eco_picture
+signoff: gds layout_picture eco_gds eco_picture views
 	status=0; \
 	signoff run signoff/clu.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) check-targets || status=1; \
@@ -211,4 +215,5 @@ signoff: gds layout_picture eco_gds eco_picture
 	$(MAKE) scan-shift FINAL_NETLIST=$(ECO_FINAL)/clu.v || status=1; \
 	RTL_DIR=$(ECO_RTL) $(MAKE) reset-xcheck XCHECK_NETLIST=$(ECO_FINAL)/clu.v || status=1; \
 	$(MAKE) equiv-eco || status=1; \
+	$(MAKE) check-views || status=1; \
 	exit $$status
