@@ -19,11 +19,6 @@ if {[info commands begin_change] eq ""} {
 }
 begin_change
 
-# The late change: the label array's tile gates close once an iteration has changed nothing, the record carries
-# the first iteration without a change, and the ID register reads revision 2. The frozen routed database is
-# edited in place. Every new cell is listed, and only those, their nets and the nets whose pins changed are
-# placed and routed again. The clock tree stays as it is.
-
 # REGISTERS BY NAME
 # Register names as synthesis writes them, without the cell-type suffix.
 set registers [dict create]
@@ -248,7 +243,11 @@ puts "Gate enables: [dict size $reached] cells reached by the strobe, [dict size
 
 # CONVERGING ITERATION
 # All-clear in cycle c holds the flags of iteration c - 61 (B = 48): its low five bits are the counter's
-# plus 3. The first such cycle from the window's first cycle (60) on with all-clear set is captured.
+# plus 3. The first such cycle from the window's first cycle (60) on with all-clear set is captured. The
+# constants hold for six eta rows, four tiles a row.
+if {[llength $enables] != 24} {
+    error "the iteration logic is written for six eta rows, and the array has [llength $enables] tiles"
+}
 for {set bit 0} {$bit < 7} {incr bit} {
     set cycle_bar($bit) [q_bar u_sequencer.front_cycle_q\[$bit\]]
 }

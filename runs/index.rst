@@ -119,3 +119,27 @@ the diagnosis and the fix.
      - 7,614
      - 55,370
      - ``signoff.rst``
+   * - 2026-12-20 05:15 late change, second revision, whole sign-off
+     - cda1869
+     - 6
+     - routed, GDS; every check passes but exceptions (constraints edited during the run)
+     - +85.5
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 7,628
+     - 55,478
+     - ``eco.rst``
+   * - 2026-12-20 06:21 second revision, whole sign-off again
+     - cda1869
+     - 6
+     - SIGNOFF PASS
+     - +85.5
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 7,628
+     - 55,478
+     - ``eco.rst``

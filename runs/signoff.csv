@@ -14,3 +14,19 @@ clu,setup_slack_ns,0.08625
 clu,synth_cells,50021
 clu,timed_endpoints,34078
 clu,wire_length_um,529716
+clu_eco,bench_latency_cycles,160
+clu_eco,bench_region_interval_cycles,96
+clu_eco,cell_area_um2,7628.29
+clu_eco,core_area_um2,40287.1
+clu_eco,die_area_um2,41166.3
+clu_eco,excepted_endpoints,324
+clu_eco,exceptions,26
+clu_eco,hold_slack_ns,0.005343
+clu_eco,late_change_cells,114
+clu_eco,max_delays_ns,1.176
+clu_eco,period_ns,1.176
+clu_eco,power_mw,57.9546
+clu_eco,setup_slack_ns,0.085502
+clu_eco,synth_cells,49940
+clu_eco,timed_endpoints,34148
+clu_eco,wire_length_um,532395

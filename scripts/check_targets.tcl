@@ -72,8 +72,11 @@ item "slvt share" {
 # OUTLINE
 item utilization {
     lassign [utilization $block] percent core_area
-    judge [expr {$percent <= $target(routed_utilization_pct)}] utilization \
-        [format "%.1f%% of %.0f um2 (at most %.1f%%)" $percent $core_area $target(routed_utilization_pct)]
+    set bound $target(routed_utilization_pct)
+    if {$config_file eq $target(late_change_config)} {
+        set bound $target(late_change_utilization_pct)
+    }
+    judge [expr {$percent <= $bound}] utilization [format "%.2f%% of %.0f um2 (at most %.1f%%)" $percent $core_area $bound]
 }
 
 item "die aspect" {

@@ -7,6 +7,10 @@ set target(die_aspect_tolerance) 0.02     ;# relative, for rounding to rows and 
 # clock tree and the hold buffers added 0.50 points. The placed design is held to 52% less that growth.
 set target(routed_utilization_pct) 52.0
 set target(placed_utilization_pct) 51.5
+# The second revision keeps that outline and may add 300 cells. Its 114 cells averaged 0.125 um2 (run of
+# 2026-12-20), so 300 such cells add 0.09 points.
+set target(late_change_config) signoff/clu_eco.toml
+set target(late_change_utilization_pct) 52.1
 
 # MACROS
 # The fakeram pins lie on one vertical edge in M4, so the macros are never turned by 90 degrees.
