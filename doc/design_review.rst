@@ -43,7 +43,10 @@ Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test
      - ``tests/array`` on the late-change revision (every snapshot label equals its label after each
        snapshot), ``+test=clusters`` on that revision, and equal records from both revisions in
        ``+test=workload`` but for the iteration
-     - base passes (``tests/array`` snapshot check); late-change revision not built yet
+     - passes on both revisions: ``tests/array`` snapshot check (``make test-array``, ``make
+       test-array-eco``, which also checks that the tile clocks stop after all-clear while the snapshot
+       clocks still pulse), ``+test=clusters`` and ``+test=workload`` at revision 2 (records with the
+       iteration field)
    * - R3
      - All-clear is already 1 when the window opens (a last rank-load cycle that changes nothing, or flags
        left clear by the last region). The late change closes the gates after one iteration, and grow
@@ -53,7 +56,7 @@ Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test
        in the base.
      - ``tests/array`` on both revisions with 0, 5, 12, 13 and 16 seeds and after a converged region,
        against the model on every cycle
-     - base passes (``tests/array``, all five seed counts); late-change revision not built yet
+     - passes on both revisions (``make test-array``, ``make test-array-eco``, all five seed counts)
    * - R4
      - ``rst_n`` is low for 3 to 4 ``clk`` cycles between two ``pclk`` edges while an access waits. The
        bridge never sees it, the core waits for the request to fall, and ``pready`` never rises.
@@ -150,7 +153,8 @@ Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test
        change's expected records, and with a run of 19, not converged, in the first and last rows with phi
        wrap, between regions of the other kind); ``tests/array`` case ``array_clusters`` (the same regions,
        all-clear on every cycle against the model)
-     - passes on the RTL (bench and array test); the iteration is open until the late change is built
+     - passes on the RTL of both revisions (bench, with iteration 20 in the second revision's records) and
+       in the array test; sign-off's gate-level bench passes on both routed netlists
    * - S3
      - If the late change fed the all-clear tree's result into the tile gates in the same cycle, the base
        could spend the whole cycle on the tree, and the new enable logic, its fan-out to 24 gates and the
@@ -162,7 +166,8 @@ Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test
      - ``make check-targets``, item ``gate enables`` (slack from the window strobe's register to each tile
        gate's enable, propagated clocks, routed parasitics)
      - passes on the routed base: worst slack 490 ps, the all-clear register 23 um from the strobe's
-       (``runs/signoff.rst``); the late change's own timing is open until it is built
+       (``runs/signoff.rst``); on the second revision the path through the new gate has 468 ps, and its
+       sign-off slack passes (``runs/eco.rst``)
    * - S4
      - After an APB reset the bridge's copy of the ready level reads 0 from its reset value. One rule of the
        plan then refuses an access with ``pslverr``; another makes it wait until the level has been

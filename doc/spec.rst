@@ -746,9 +746,11 @@ removes the ID select from the AND that forms bit 8 of the read data and adds it
 gate. The five ties of the iteration field give way to the new output registers and their port buffers.
 
 Each new register stands in front of the nearest scan register on the core clock, takes its clock leaf and
-scan enable, and takes over its scan input, so chains grow by at most five registers and the clock tree
-gains only loads. Existing cells are held in place while the new ones go to the nearest free sites, and
-only the nets whose pins changed are routed again. The figures are in the run record of the late change.
+scan enable, and takes over its scan input, so the clock tree gains only loads and the chains stay within
+500 registers (two of them reach 491 and 486). Existing cells are held in place while the new ones go to the nearest free sites, and
+only the nets whose pins changed are routed again. The block then holds 52.02% of its core. The outline is
+frozen, so the second revision is held to 52.1%, which leaves room for the 300 cells that the change may
+add. The figures are in the run record of the late change.
 
 
 RTL freeze
