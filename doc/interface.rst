@@ -292,7 +292,7 @@ and an APB reset alone changes none.
    * - 0x000
      - ID
      - RO
-     - 0x434C_0108 at R = 8
+     - 0x434C_0106 (R = 6), 0x434C_0206 in the second revision
      - [31:16] 0x434C; [15:8] revision, 0x01 in the base and 0x02 after the late change; [7:0] R
      - none
    * - 0x004

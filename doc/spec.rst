@@ -239,7 +239,8 @@ widths hold 256 cells at the extreme energies, 105 bits in all).
    * - 4:0
      - iteration
      - 5
-     - 0 in the base revision (see Late change)
+     - first window iteration that changed nothing (1 to 20), 0 when not converged; 0 in the base
+       revision (see Late change)
    * - 5
      - converged
      - 1
