@@ -203,7 +203,7 @@ SIGNOFF_RECORD ?=
 
 .PHONY: signoff
 
-signoff: gds layout_picture eco_gds eco_picture views
+signoff: gds layout_picture eco_synth eco_gds eco_picture views
 	status=0; \
 	signoff run signoff/clu.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) check-targets || status=1; \

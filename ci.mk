@@ -47,7 +47,7 @@ equiv-final: $(EQUIV_REF) $(EQUIV_DIR)/final.v $(EQUIV_LIBS)
 	$(call equiv_run,$(EQUIV_FINAL_JOB))
 
 # The second revision's netlist against the patched RTL.
-equiv-eco: $(ECO_EQUIV_DIR)/clu_ref.v $(ECO_EQUIV_DIR)/final.v $(ECO_EQUIV_LIBS)
+equiv-eco: $(ECO)/synth/clu.v $(ECO_EQUIV_DIR)/clu_ref.v $(ECO_EQUIV_DIR)/final.v $(ECO_EQUIV_LIBS)
 	$(call equiv_eco_run,$(EQUIV_ECO_JOB))
 
 scan-shift:
