@@ -143,3 +143,15 @@ the diagnosis and the fix.
      - 7,628
      - 55,478
      - ``eco.rst``
+   * - 2026-12-20 07:14 both revisions from a clean checkout
+     - ef5bd8c, 1c04bbb
+     - 6
+     - SIGNOFF PASS, both revisions
+     - +86.3, +85.5
+     - 0
+     - +8.4, +5.3
+     - 0
+     - 0
+     - 7,614, 7,628
+     - 55,370, 55,478
+     - ``release.rst``
