@@ -67,3 +67,10 @@ max = 192
 [[goal]]
 figure = "bench_region_interval_cycles"   # FIGURE region_interval_cycles: sustained cycles per region
 max = 96
+
+# OUTLINE
+# RTL freeze: routed cells, taps and macros at 52% utilization in a 1.3 by 1 core (228.852 by 176.04 um),
+# with the 1.08 um die margin, give a 231.012 by 178.2 um die.
+[[goal]]
+figure = "die_area_um2"
+max = 41167

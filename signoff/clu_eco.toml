@@ -116,12 +116,6 @@ from = ["u_regs.bus_rdata", "u_regs.bus_error"]
 to = ["u_apb_bridge.prdata", "u_apb_bridge.pslverr"]
 reason = "held by the core while the acknowledge is up; taken only once the synchronized acknowledge is seen"
 
-# OUTLINE
-# Fixed at RTL freeze from the first routed run: 52% of a 1.3 by 1 core, 231.012 by 178.2 um die.
-[[goal]]
-figure = "die_area_um2"
-max = 41167
-
 # LATE CHANGE
 # The second revision is a script on the first one's routed database. Its clock tree, ports, pins and outline
 # stay, and no cell of the first revision moves. The cells removed are the ties of the iteration field, which
