@@ -714,6 +714,23 @@ things:
 
 The revision field of the ID register changes with it (interface document, section APB registers).
 
+Typical region
+--------------
+
+The workload run is a stress mix: up to 24 seeds, blobs of random shape, and regions with a row-long chain
+of grow cells that never converge. The saving of the late change is judged on typical regions as well,
+which hold what a region of the detector holds in a normal bunch crossing:
+
+* noise in every cell, Gaussian with the cell's sigma, so that about 4.6% of the cells (9 of 192) are grow
+  cells from noise alone, of either sign, and a seed from noise is rare (3 cells in 100,000)
+* one to four showers, each a seed with up to eight grow cells among its eight neighbours
+* no cell beyond two steps of its seed along grow cells, so that labels stop moving by the fifth iteration
+  and the region converges with an iteration field of 5 or less
+
+Regions start every 96 cycles, as in the workload. This definition was fixed before either revision's
+power was measured on such regions, and the test that generates them checks the occupancy and the
+iteration field of every region.
+
 Everything the change needs is in the base so that it stays small. The tile gates and the separate snapshot
 gates, the registered changed flags, the one-cycle all-clear tree and its rank-load qualifier, the
 sequencer's cycle counter (from which the iteration number is taken) and the iteration field are all there,
