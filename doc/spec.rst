@@ -681,8 +681,9 @@ Power grid
 * the macros join through their M4 supply pins by a macro grid
 
 Static IR drop stays within 3% of the supply on each rail (21 mV at 0.7 V), with every SRAM modeled at
-2.5 mW when active and the M8 pins as the sources. The 3% is the block's share, so the drop in the chip
-grid above those pins is not part of it.
+2.5 mW when active and the M8 pins as the sources. The drop in the chip's grid above those pins adds to
+the block's, so the 3% is shared between the two levels. The block's sign-off holds its own drop to the
+whole 3%, and the chip's grid may take what the block leaves (integration notes, section Power).
 
 Layers and threshold voltages
 -----------------------------
@@ -763,12 +764,14 @@ for the other polarity), and a gate that also feeds other logic is copied for th
 removes the ID select from the AND that forms bit 8 of the read data and adds it to bit 9 through one AND
 gate. The five ties of the iteration field give way to the new output registers and their port buffers.
 
-Each new register stands in front of the nearest scan register on the core clock, takes its clock leaf and
-scan enable, and takes over its scan input, so the clock tree gains only loads and the chains stay within
-500 registers (two of them reach 491 and 486). Existing cells are held in place while the new ones go to the nearest free sites, and
-only the nets whose pins changed are routed again. The block then holds 52.02% of its core. The outline is
-frozen, so the second revision is held to 52.1%, which leaves room for the 300 cells that the change may
-add. The figures are in the run record of the late change.
+Each new register joins a register of the first revision beside its own logic: the capture register the
+cycle counter, the context copy the converged bit of the context, and the record field the record's valid
+bit. It takes that register's site area, clock leaf and scan enable, and stands in front of it in its
+chain, so the clock tree gains only loads on leaves near the new logic and the chains stay within 500
+registers (the longest reaches 486). Existing cells are held in place while the new ones go to the nearest
+free sites, and only the nets whose pins changed are routed again. The block then holds 52.02% of its
+core. The outline is frozen, so the second revision is held to 52.1%, which leaves room for the 300 cells
+that the change may add. The figures are in the run record of the late change.
 
 
 RTL freeze

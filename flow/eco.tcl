@@ -376,8 +376,19 @@ foreach load $loads {
 }
 
 # SCAN AND CLOCK
-# Each new register stands in front of the nearest chain register on the core clock, on the same clock leaf
-# and scan enable, and takes over its scan input.
+# Each new register joins a register of the first revision that its own logic sits beside: the capture beside
+# the cycle counter, the context copy beside the converged bit of the same context, and the record field
+# beside the record's valid bit. It takes that register's site area, clock leaf and scan enable, and stands
+# in front of it in its chain. Leaves near the logic keep the new clock wires short. The first trial took the
+# nearest chain register instead, which put the context copy on the noise tables' write-data root leaf, 30 um
+# away, and cost the scan paths on that leaf 3 ps of hold.
+set anchors [dict create]
+for {set bit 0} {$bit < 5} {incr bit} {
+    dict set anchors u_sequencer.quiet_iteration\[$bit\] u_sequencer.front_cycle_q\[$bit\]
+    dict set anchors u_summer.ctx_iteration\[$bit\] u_summer.ctx_converged
+    dict set anchors u_summer.rec_iteration\[$bit\] u_summer.rec_valid
+}
+
 proc location {inst} {
     lassign [$inst getLocation] x y
     return [list $x $y]
@@ -398,10 +409,36 @@ proc neighbours {inst} {
     return $found
 }
 
-# new cells start at the centre of what they connect to, those placed in the pass before included
+set anchored [dict create]
+dict for {name anchor_name} $anchors {
+    set inst [register $name]
+    set anchor [register $anchor_name]
+    set clock [$anchor findITerm CLK]
+    if {[$anchor findITerm SI] eq "NULL" || [$clock getNet] eq "NULL"
+            || ![string match *clk_trunk* [[$clock getNet] getName]]} {
+        error "$anchor_name is no chain register on a core clock leaf"
+    }
+    $inst setLocation {*}[location $anchor]
+    $inst setPlacementStatus PLACED
+    dict set anchored $inst 1
+
+    [$inst findITerm CLK] connect [$clock getNet]
+    [$inst findITerm SE] connect [pin_net $anchor SE]
+    set scan_in [$anchor findITerm SI]
+    set net [$scan_in getNet]
+    $scan_in disconnect
+    $scan_in connect [pin_net $inst QN]
+    [$inst findITerm SI] connect $net
+    puts "Register $name before [plain_name $anchor], leaf [[$clock getNet] getName]"
+}
+if {[dict size $anchored] != 15} {
+    error "expected 15 new registers, found [dict size $anchored]"
+}
+
+# the other new cells start at the centre of what they connect to, those placed in the pass before included
 for {set pass 0} {$pass < 4} {incr pass} {
     foreach inst $eco_cells {
-        if {$inst eq $narrower} {
+        if {$inst eq $narrower || [dict exists $anchored $inst]} {
             continue
         }
         set others [neighbours $inst]
@@ -418,42 +455,6 @@ for {set pass 0} {$pass < 4} {incr pass} {
         $inst setLocation [expr {$sum_x / [llength $others]}] [expr {$sum_y / [llength $others]}]
         $inst setPlacementStatus PLACED
     }
-}
-
-set chain_registers {}
-foreach inst [dict values $registers] {
-    set clock [$inst findITerm CLK]
-    set scan_in [$inst findITerm SI]
-    if {$clock eq "NULL" || $scan_in eq "NULL" || [$clock getNet] eq "NULL" || [$scan_in getNet] eq "NULL"} {
-        continue
-    }
-    if {[string match *clk_trunk* [[$clock getNet] getName]]} {
-        lappend chain_registers $inst
-    }
-}
-foreach name [lsort [dict keys $registers]] {
-    set inst [dict get $registers $name]
-    if {[lsearch $eco_cells $inst] < 0} {
-        continue
-    }
-    lassign [location $inst] x y
-    set best ""
-    foreach other $chain_registers {
-        lassign [location $other] ox oy
-        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $other
-            set best_distance $distance
-        }
-    }
-    [$inst findITerm CLK] connect [pin_net $best CLK]
-    [$inst findITerm SE] connect [pin_net $best SE]
-    set scan_in [$best findITerm SI]
-    set net [$scan_in getNet]
-    $scan_in disconnect
-    $scan_in connect [pin_net $inst QN]
-    [$inst findITerm SI] connect $net
-    puts [format "Register %s before %s, %.1f um apart" $name [plain_name $best] [to_um $best_distance]]
 }
 
 foreach inst $eco_cells {
