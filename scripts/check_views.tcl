@@ -1,4 +1,5 @@
 source scripts/check_common.tcl
+source scripts/sdc_commands.tcl
 
 # Arcs are compared at a clock and data transition of 20 ps and a load of 5 fF, the load of the constraints.
 set reference {related_pin_transition 20.0 constrained_pin_transition 20.0 input_net_transition 20.0
@@ -335,94 +336,459 @@ proc compare_corners {revision item models pattern clock type tables label} {
     }
 }
 
+# Every arc's late figure, keyed by pin, timing type and related pin.
+proc arc_figures {model} {
+    set figures [dict create]
+    dict for {pin_name pin} [dict get $model pins] {
+        foreach timing [groups $pin timing] {
+            if {[dict exists $timing attributes sdf_cond] || ![dict exists $timing attributes timing_type]} {
+                continue
+            }
+            set clock [expr {[dict exists $timing attributes related_pin] ? [attribute $timing related_pin] : ""}]
+            set key [list $pin_name [attribute $timing timing_type] $clock]
+            foreach child [dict get $timing groups] {
+                if {[dict get $child type] ni {cell_rise cell_fall rise_constraint fall_constraint}} {
+                    continue
+                }
+                set value [table_value $model $child]
+                if {![dict exists $figures $key] || $value > [dict get $figures $key]} {
+                    dict set figures $key $value
+                }
+            }
+        }
+    }
+    return $figures
+}
+
+# CONSTRAINTS
+
+proc commands_named {commands name} {
+    return [lsearch -all -inline -glob $commands "$name *"]
+}
+
+# Real clocks of a set of commands, {name period}.
+proc clock_periods {commands} {
+    set clocks [dict create]
+    foreach command [commands_named $commands create_clock] {
+        if {[regexp {\-name (\S+) -period (\S+) \[get_ports} $command -> name period]} {
+            dict set clocks $name [expr {double($period)}]
+        }
+    }
+    return $clocks
+}
+
+# Case values of a set of commands, {port value}.
+proc case_values {commands} {
+    set values [dict create]
+    foreach command [commands_named $commands set_case_analysis] {
+        if {[regexp {^set_case_analysis (\S+) \[get_ports \{?([^\{\}]+?)\}?\]$} $command -> value port]} {
+            dict set values $port $value
+        }
+    }
+    return $values
+}
+
+# Ports that a command starts from.
+proc from_ports {command} {
+    return [lmap {match port} [regexp -all -inline {\-from \[get_ports \{?([^\{\}]+?)\}?\]} $command] {set port}]
+}
+
+# Each set_max_delay as {value ports datapath}, ports empty where it names none and datapath 1 where it ignores
+# clock latency.
+proc bounds {commands} {
+    set found {}
+    foreach command [commands_named $commands set_max_delay] {
+        if {![regexp {^set_max_delay (?:.* )?(-?[0-9.]+)(?: |$)} $command -> value]} {
+            error "no value in: $command"
+        }
+        lappend found [list [expr {double($value)}] [from_ports $command] [string match "*-ignore_clock_latency*" $command]]
+    }
+    return $found
+}
+
+# The ports of each hold waiver, empty where it names none.
+proc waived_holds {commands} {
+    set found {}
+    foreach command [commands_named $commands set_false_path] {
+        if {[string match "* -hold *" $command]} {
+            lappend found [from_ports $command]
+        }
+    }
+    return $found
+}
+
+# Port slacks as written by the timing sessions: {port delay} to slack.
+proc port_slacks {file} {
+    set slacks [dict create]
+    foreach line [split [string trim [read_text $file]] \n] {
+        lassign $line port delay slack
+        dict set slacks [list $port $delay] $slack
+    }
+    if {![dict size $slacks]} {
+        error "$file holds no slacks"
+    }
+    return $slacks
+}
+
 # CHECKS
 if {$argc == 0} {
     puts "usage: tclsh scripts/check_views.tcl VIEWS_DIR ..."
     exit 2
 }
+set modes {func scan_shift}
+set corners {slow fast}
+set driver_allowance 25.0 ;# ps
+set check_types {setup_rising setup_falling hold_rising hold_falling minimum_period}
+set delay_types {rising_edge falling_edge combinational max_clock_tree_path min_clock_tree_path}
+set derate_text "Setup, hold and minimum period carry the block's OCV derates. Clock-to-output and insertion arcs\
+    carry none and take the top's own, which must not derate this cell's checks."
 foreach folder $argv {
     set revision [file tail [file dirname [file normalize $folder]]]
-    set models {}
-    array unset model
+    set checks_folder [file join [file dirname [file normalize $folder]] view_checks]
 
     item "$revision files" {
+        set names {clu.lef clu.v clu.gds clu_slow.spef clu_fast.spef}
+        foreach mode $modes {
+            lappend names clu_${mode}_inner.sdc
+            foreach corner $corners {
+                lappend names clu_${mode}_$corner.lib clu_${mode}_$corner.sdc
+            }
+        }
         set empty {}
-        foreach name {clu.lef clu.sdc clu_slow.lib clu_fast.lib clu.v clu.gds clu_slow.spef clu_fast.spef} {
+        foreach name $names {
             if {![file isfile $folder/$name] || [file size $folder/$name] == 0} {
                 lappend empty $name
             }
         }
-        judge [expr {[llength $empty] == 0}] "$revision files" \
-            [expr {[llength $empty] ? "missing or empty: [join $empty {, }]" : "eight views in $folder"}]
+        judge [expr {[llength $empty] == 0}] "$revision files" [expr {[llength $empty]
+            ? "missing or empty: [join $empty {, }]" : "[llength $names] views in $folder"}]
     }
 
-    item "$revision models" {
-        foreach corner {slow fast} {
-            set model($corner) [liberty_cell $folder/clu_$corner.lib]
-        }
-        set models [list $model(slow) $model(fast)]
-        foreach corner {slow fast} {
-            set library [dict get $model($corner) library]
-            set condition($corner) [format "%s %s V %s C" [dict get $library name] [attribute $library nom_voltage] \
-                [attribute $library nom_temperature]]
-            set cell_name($corner) [dict get $model($corner) cell name]
-        }
-        set faults {}
-        foreach corner {slow fast} {
-            if {$cell_name($corner) ne "clu" || [dict get $model($corner) library name] ne "clu_$corner"} {
-                lappend faults "$corner holds cell $cell_name($corner) in [dict get $model($corner) library name]"
+    foreach mode $modes {
+        set label "$revision $mode"
+        set models {}
+        array unset model
+
+        item "$label models" {
+            foreach corner $corners {
+                set model($corner) [liberty_cell $folder/clu_${mode}_$corner.lib]
             }
-        }
-        if {[attribute [dict get $model(fast) library] nom_voltage] <= [attribute [dict get $model(slow) library] nom_voltage]} {
-            lappend faults "fast supply not above slow"
-        }
-        judge [expr {[llength $faults] == 0}] "$revision models" \
-            "$condition(slow), $condition(fast)[expr {[llength $faults] ? "; [join $faults {; }]" : ""}]"
-    }
-
-    item "$revision pins" {
-        set ports [netlist_ports $folder/clu.v]
-        set faults {}
-        foreach {label pins} [list "slow model" [pin_directions $model(slow)] "fast model" \
-                [pin_directions $model(fast)] abstract [lef_pins $folder/clu.lef]] {
-            set text [differences $ports $pins]
-            if {$text ne ""} {
-                lappend faults "$label: $text"
+            set models [list $model(slow) $model(fast)]
+            foreach corner $corners {
+                set library [dict get $model($corner) library]
+                set condition($corner) [format "%s %s V %s C" [dict get $library name] [attribute $library nom_voltage] \
+                    [attribute $library nom_temperature]]
+                set cell_name($corner) [dict get $model($corner) cell name]
             }
+            set faults {}
+            foreach corner $corners {
+                if {$cell_name($corner) ne "clu" || [dict get $model($corner) library name] ne "clu_${mode}_$corner"} {
+                    lappend faults "$corner holds cell $cell_name($corner) in [dict get $model($corner) library name]"
+                }
+            }
+            if {[attribute [dict get $model(fast) library] nom_voltage] <= [attribute [dict get $model(slow) library] nom_voltage]} {
+                lappend faults "fast supply not above slow"
+            }
+            judge [expr {[llength $faults] == 0}] "$label models" \
+                "$condition(slow), $condition(fast)[expr {[llength $faults] ? "; [join $faults {; }]" : ""}]"
         }
-        judge [expr {[llength $faults] == 0}] "$revision pins" \
-            [expr {[llength $faults] ? [join $faults " | "] : "[dict size $ports] ports alike in netlist, models and abstract"}]
-    }
 
-    item "$revision clock-out" {
-        if {[llength $models] != 2} {
-            error "no models"
+        item "$label pins" {
+            set ports [netlist_ports $folder/clu.v]
+            set faults {}
+            foreach {name pins} [list "slow model" [pin_directions $model(slow)] "fast model" \
+                    [pin_directions $model(fast)] abstract [lef_pins $folder/clu.lef]] {
+                set text [differences $ports $pins]
+                if {$text ne ""} {
+                    lappend faults "$name: $text"
+                }
+            }
+            judge [expr {[llength $faults] == 0}] "$label pins" [expr {[llength $faults]
+                ? [join $faults " | "] : "[dict size $ports] ports alike in netlist, models and abstract"}]
         }
-        compare_corners $revision clock-out $models rec_* clk rising_edge {cell_rise cell_fall} "record clock to output"
-    }
 
-    # Setup at a port is its data path less the clock insertion, and both shrink at the fast corner. On the
-    # control inputs, whose paths are short, the two nearly cancel, so only the cell data is compared.
-    item "$revision setup" {
-        if {[llength $models] != 2} {
-            error "no models"
+        item "$label clock-out" {
+            if {[llength $models] != 2} {
+                error "no models"
+            }
+            compare_corners $label clock-out $models rec_* clk rising_edge {cell_rise cell_fall} "record clock to output"
         }
-        compare_corners $revision setup $models cell_data* clk setup_rising {rise_constraint fall_constraint} "cell input setup"
-    }
 
-    item "$revision latency" {
-        if {[llength $models] != 2} {
-            error "no models"
+        # Setup at a port is its data path less the clock insertion, and both shrink at the fast corner. On the
+        # control inputs, whose paths are short, the two nearly cancel, so only the cell data is compared.
+        item "$label setup" {
+            if {[llength $models] != 2} {
+                error "no models"
+            }
+            compare_corners $label setup $models cell_data* clk setup_rising {rise_constraint fall_constraint} \
+                "cell input setup"
         }
-        compare_corners $revision latency $models clk clk max_clock_tree_path {cell_rise cell_fall} "clock insertion"
-    }
 
-    item "$revision period" {
-        if {[llength $models] != 2} {
-            error "no models"
+        item "$label latency" {
+            if {[llength $models] != 2} {
+                error "no models"
+            }
+            compare_corners $label latency $models clk clk max_clock_tree_path {cell_rise cell_fall} "clock insertion"
         }
-        compare_corners $revision period $models clk clk minimum_period {rise_constraint fall_constraint} \
-            "minimum period"
+
+        item "$label period" {
+            if {[llength $models] != 2} {
+                error "no models"
+            }
+            compare_corners $label period $models clk clk minimum_period {rise_constraint fall_constraint} \
+                "minimum period"
+        }
+
+        # MODE
+        # Each corner's constraints carry the clocks and case values of this mode's sign-off constraints, and
+        # each model meets those clocks.
+        item "$label mode" {
+            if {[llength $models] != 2} {
+                error "no models"
+            }
+            set signoff [sdc_commands constraints/clu_$mode.sdc]
+            set periods [clock_periods $signoff]
+            set cases [case_values $signoff]
+            if {![dict size $periods] || ![dict size $cases]} {
+                error "constraints/clu_$mode.sdc gives no clock or no case value"
+            }
+            set faults {}
+            foreach corner $corners {
+                set commands [sdc_commands $folder/clu_${mode}_$corner.sdc]
+                set written [clock_periods $commands]
+                dict for {clock period} $periods {
+                    if {![dict exists $written $clock] || abs([dict get $written $clock] - $period) > 0.01} {
+                        lappend faults "$corner: clock $clock [expr {[dict exists $written $clock]
+                            ? "of [dict get $written $clock] ps" : "missing"}], not $period ps"
+                        continue
+                    }
+                    set least [late_figure $model($corner) $clock minimum_period $clock \
+                        {rise_constraint fall_constraint}]
+                    if {$least eq "" || $least > $period} {
+                        lappend faults "$corner model: $clock minimum period\
+                            [expr {$least eq "" ? "missing" : "$least ps"}]"
+                    }
+                }
+                if {[case_values $commands] ne $cases} {
+                    lappend faults "$corner: case values [case_values $commands], not $cases"
+                }
+            }
+            judge [expr {[llength $faults] == 0}] "$label mode" [expr {[llength $faults] ? [join $faults "; "]
+                : "clocks [join [lmap {clock period} $periods {format "%s %.0f ps" $clock $period}] {, }], case\
+                    [join [lmap {port value} $cases {string cat $port=$value}] {, }], at both corners"}]
+        }
+
+        # DERATES
+        # The models' delay arcs equal a plain model's, written without derates in the same session, and their
+        # checks exceed it. The comment tells the top the same.
+        item "$label derates" {
+            set faults {}
+            set delays 0
+            set checks 0
+            set least ""
+            foreach corner $corners {
+                set delivered [arc_figures [liberty_cell $folder/clu_${mode}_$corner.lib]]
+                set plain [arc_figures [liberty_cell $checks_folder/clu_${mode}_${corner}_plain.lib]]
+                if {[lsort [dict keys $delivered]] ne [lsort [dict keys $plain]]} {
+                    lappend faults "$corner: arcs differ from the plain model's"
+                    continue
+                }
+                set raised {}
+                set level {}
+                dict for {key value} $delivered {
+                    set gap [expr {$value - [dict get $plain $key]}]
+                    if {[lindex $key 1] in $check_types} {
+                        incr checks
+                        if {$gap <= 0.01} {
+                            lappend level [join [lrange $key 0 1]]
+                        }
+                        if {$least eq "" || $gap < $least} {
+                            set least $gap
+                        }
+                    } elseif {[lindex $key 1] in $delay_types} {
+                        incr delays
+                        if {abs($gap) > 0.05} {
+                            lappend raised [join [lrange $key 0 1]]
+                        }
+                    }
+                }
+                if {[llength $raised]} {
+                    lappend faults "$corner: delay arcs not plain: [first_few $raised]"
+                }
+                if {[llength $level]} {
+                    lappend faults "$corner: checks without derates: [first_few $level]"
+                }
+                set comment [attribute [dict get [liberty_cell $folder/clu_${mode}_$corner.lib] library] comment]
+                if {$comment ne $derate_text} {
+                    lappend faults "$corner: the comment does not state the derates"
+                }
+            }
+            if {$delays == 0 || $checks == 0} {
+                lappend faults "no delay arcs or no checks compared"
+            }
+            judge [expr {[llength $faults] == 0}] "$label derates" [expr {[llength $faults] ? [join $faults "; "]
+                : [format "%d delay arcs plain, %d checks derated (least %.1f ps over plain), at both corners" \
+                    $delays $checks $least]}]
+        }
+
+        # EXCEPTIONS
+        # Every bound of the sign-off constraints reaches the hand-off: those from ports in each corner's
+        # constraints, with no arc on the port in the models, and the crossings in the inner exceptions.
+        item "$label exceptions" {
+            if {[llength $models] != 2} {
+                error "no models"
+            }
+            set signoff [sdc_commands constraints/clu_$mode.sdc]
+            set wanted [bounds $signoff]
+            set waived [waived_holds $signoff]
+            set inner [sdc_commands $folder/clu_${mode}_inner.sdc]
+            set faults {}
+            set asynchronous {}
+            foreach bound $wanted {
+                lassign $bound value ports
+                foreach port $ports {
+                    lappend asynchronous $port
+                }
+            }
+            foreach corner $corners {
+                set written [bounds [commands_named [sdc_commands $folder/clu_${mode}_$corner.sdc] set_max_delay]]
+                set written_holds [waived_holds [sdc_commands $folder/clu_${mode}_$corner.sdc]]
+                foreach bound $wanted {
+                    lassign $bound value ports latency
+                    foreach port $ports {
+                        if {[list $value [list $port] $latency] ni $written} {
+                            lappend faults "$corner: no bound of $value ps from $port"
+                        }
+                        if {[list $port] in $waived && [list $port] ni $written_holds} {
+                            lappend faults "$corner: hold from $port not waived"
+                        }
+                        if {[dict exists $model($corner) pins $port]
+                                && [llength [groups [dict get $model($corner) pins $port] timing]]} {
+                            lappend faults "$corner model: $port has arcs"
+                        }
+                    }
+                }
+            }
+            set crossings [lsort -real -index 0 [lsearch -all -inline -index 1 -exact $wanted {}]]
+            set written [lsort -real -index 0 [bounds $inner]]
+            if {$written ne $crossings} {
+                lappend faults "inner bounds [llength $written], not [llength $crossings] as in sign-off"
+            }
+            set crossing_holds [llength [lsearch -all -exact $waived {}]]
+            if {[llength [waived_holds $inner]] != $crossing_holds} {
+                lappend faults "inner hold waivers [llength [waived_holds $inner]], not $crossing_holds"
+            }
+            judge [expr {[llength $faults] == 0}] "$label exceptions" [expr {[llength $faults] ? [join $faults "; "]
+                : "[llength $crossings] crossing bounds inner, [llength $asynchronous] from ports\
+                    ([join $asynchronous {, }]) with no arcs"}]
+        }
+
+        # HAND-OFF CONSTRAINTS
+        # They name only ports and clocks, count the budgets from virtual clocks within the models' insertion
+        # range, cover every clocked port of the models, and time the netlist no better than sign-off. The
+        # latencies count from the clock port through the constraints' driving cell, which the models' insertion
+        # arcs leave out, so the range is widened by that cell's delay (16 ps at SS on the clk trunk).
+        item "$label constraints" {
+            if {[llength $models] != 2} {
+                error "no models"
+            }
+            set faults {}
+            set compared 0
+            set worst ""
+            foreach corner $corners {
+                set commands [sdc_commands $folder/clu_${mode}_$corner.sdc]
+                set inner_objects [lsort -unique [regexp -all -inline \
+                    {get_pins|get_cells|get_nets|get_lib_cells|-reference_pin|-through|all_\w+} [join $commands \n]]]
+                if {[llength $inner_objects]} {
+                    lappend faults "$corner: names [join $inner_objects {, }]"
+                }
+                set latency [dict create]
+                foreach command [commands_named $commands set_clock_latency] {
+                    if {[regexp {^set_clock_latency -source -(early|late) (\S+) \[get_clocks \{?(\w+)_at_registers\}?\]$} \
+                            $command -> side value clock]} {
+                        dict set latency $clock $side $value
+                    }
+                }
+                set delays [dict create]
+                set port_delays [concat [commands_named $commands set_input_delay] \
+                    [commands_named $commands set_output_delay]]
+                foreach command $port_delays {
+                    if {[regexp {\-clock \[get_clocks \{?(\w+)\}?\] -(min|max) .*\[get_ports \{?([^\{\}]+?)\}?\]$} \
+                            $command -> clock side port]} {
+                        dict set delays $port $side $clock
+                    }
+                }
+                dict for {pin_name pin} [dict get $model($corner) pins] {
+                    foreach timing [groups $pin timing] {
+                        if {![dict exists $timing attributes timing_type] || ![dict exists $timing attributes related_pin]
+                                || [attribute $timing timing_type] ni {setup_rising rising_edge}} {
+                            continue
+                        }
+                        set clock [attribute $timing related_pin]
+                        foreach side {min max} {
+                            if {![dict exists $delays $pin_name $side]
+                                    || [dict get $delays $pin_name $side] ne "${clock}_at_registers"} {
+                                lappend faults "$corner: $pin_name has no -$side delay on ${clock}_at_registers"
+                            }
+                        }
+                    }
+                }
+                foreach clock [lsort -unique [concat {*}[dict values $delays]]] {
+                    if {![regexp {^(\w+)_at_registers$} $clock -> real]} {
+                        continue
+                    }
+                    if {![dict exists $latency $real early] || ![dict exists $latency $real late]} {
+                        lappend faults "$corner: $clock has no early and late latency"
+                        continue
+                    }
+                    set low [late_figure $model($corner) $real min_clock_tree_path "" {cell_rise cell_fall}]
+                    set high [late_figure $model($corner) $real max_clock_tree_path "" {cell_rise cell_fall}]
+                    set early [dict get $latency $real early]
+                    set late [dict get $latency $real late]
+                    if {$low eq "" || $high eq "" || $early < 0.95 * $low - 0.5 || $late > 1.05 * $high + $driver_allowance
+                            || $early > $late} {
+                        lappend faults "$corner: $clock latency $early to $late ps outside the model's insertion\
+                            [expr {$low eq "" ? "(none)" : "$low to $high ps"}]"
+                    }
+                }
+                set signoff_slacks [port_slacks $checks_folder/clu_${mode}_${corner}_ports_signoff.txt]
+                set handoff_slacks [port_slacks $checks_folder/clu_${mode}_${corner}_ports_handoff.txt]
+                set lost {}
+                set better {}
+                dict for {key slack} $signoff_slacks {
+                    if {![dict exists $handoff_slacks $key]} {
+                        lappend lost [join $key]
+                        continue
+                    }
+                    incr compared
+                    set gap [expr {[dict get $handoff_slacks $key] - $slack}]
+                    if {$gap > 0.5} {
+                        lappend better [format "%s %+.1f ps" [join $key] $gap]
+                    }
+                    if {$worst eq "" || $gap < $worst} {
+                        set worst $gap
+                        set worst_key "[join $key] at $corner"
+                    }
+                }
+                foreach key [dict keys $handoff_slacks] {
+                    if {![dict exists $signoff_slacks $key]} {
+                        lappend lost "[join $key] (new)"
+                    }
+                }
+                if {[llength $lost]} {
+                    lappend faults "$corner: port paths unlike sign-off's: [first_few $lost]"
+                }
+                if {[llength $better]} {
+                    lappend faults "$corner: slack above sign-off: [first_few $better]"
+                }
+            }
+            if {$compared == 0} {
+                lappend faults "no port slacks compared"
+            }
+            judge [expr {[llength $faults] == 0}] "$label constraints" [expr {[llength $faults] ? [join $faults "; "]
+                : [format "ports and clocks only, %d port slacks at or below sign-off's, at most %.1f ps below (%s)" \
+                    $compared [expr {-$worst}] $worst_key]}]
+        }
     }
 }
 finish "Hand-off views"
