@@ -7,9 +7,9 @@ of their own logic):
 
 * ``make -j4 THREADS=1 views``, 10:20:37 to 10:21:54 UTC, 16 sessions of one thread, four at a time
   (77 s in all)
-* ``make check-views``, 10:27 UTC, 43 of 43 items PASS
+* ``make check-views``, 10:27 UTC, 42 of 42 items PASS
 * after the SDC reader moved into ``scripts/sdc_commands.tcl``, shared by the sessions and the check, the
-  same two commands again at 12:17 UTC: 43 of 43 items PASS
+  same two commands again at 12:17 UTC: 42 of 42 items PASS
 
 Each revision's folder (``build/clu/views``, ``build/eco/views``) holds the abstract (``clu.lef``), copies of
 the netlist, the parasitics and the GDS, and for each mode (``func``, ``scan_shift``) a Liberty model and
