@@ -195,25 +195,38 @@ bench-sim:
 
 # SIGN-OFF
 # The whole sign-off run on each revision's final layout, then the project's own checks of what it does not
-# measure. Every step runs, and the target fails at the end if any of them failed.
+# measure. Every step runs, and a lane fails at the end if any of its steps failed. SIGNOFF_FLAGS passes
+# --record or --release to both runs. With SIGNOFF_LANES=2 the two revisions run side by side, each with
+# SIGNOFF_THREADS cores.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_LANES ?= 1
 SIGNOFF_OUT := build/signoff/clu
 SIGNOFF_ECO_OUT := build/signoff/clu_eco
 SIGNOFF_RECORD ?=
+SIGNOFF_FLAGS ?= $(SIGNOFF_RECORD)
 
-.PHONY: signoff
+.PHONY: signoff signoff-first signoff-second
 
 signoff: gds layout_picture eco_synth eco_gds eco_picture views
 	status=0; \
-	signoff run signoff/clu.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -j $(SIGNOFF_LANES) signoff-first signoff-second || status=1; \
+	$(MAKE) check-views || status=1; \
+	exit $$status
+
+signoff-first:
+	status=0; \
+	signoff run signoff/clu.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) check-targets || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) reset-xcheck XCHECK_NETLIST=$(FINAL)/clu.v || status=1; \
 	$(MAKE) equiv-final || status=1; \
-	signoff run signoff/clu_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_ECO_OUT) || status=1; \
-	TARGETS_CONFIG=signoff/clu_eco.toml $(MAKE) check-targets || status=1; \
-	$(MAKE) scan-shift FINAL_NETLIST=$(ECO_FINAL)/clu.v || status=1; \
-	RTL_DIR=$(ECO_RTL) $(MAKE) reset-xcheck XCHECK_NETLIST=$(ECO_FINAL)/clu.v || status=1; \
+	exit $$status
+
+signoff-second:
+	status=0; \
+	signoff run signoff/clu_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ECO_OUT) || status=1; \
+	TARGETS_CONFIG=signoff/clu_eco.toml TARGETS_OUT=$(ECO)/targets $(MAKE) check-targets || status=1; \
+	$(MAKE) scan-shift FINAL_NETLIST=$(ECO_FINAL)/clu.v SCAN_OUT=$(ECO)/scan_shift || status=1; \
+	RTL_DIR=$(ECO_RTL) $(MAKE) reset-xcheck XCHECK_NETLIST=$(ECO_FINAL)/clu.v XCHECK_OUT=$(ECO)/reset_xcheck || status=1; \
 	$(MAKE) equiv-eco || status=1; \
-	$(MAKE) check-views || status=1; \
 	exit $$status

@@ -13,17 +13,27 @@ check_run = $(OPENROAD) -threads $(CI_THREADS) -exit -no_init -no_splash
 
 include tools/equiv.mk
 
-.PHONY: ci check-placed equiv-placed equiv-final equiv-eco check-floorplan check-targets scan-shift reset-xcheck
+.PHONY: ci ci-function ci-layout ci-early check-placed equiv-placed equiv-final equiv-eco check-floorplan check-targets scan-shift reset-xcheck
 
-# Each step runs only when the one before has passed.
+# Two lanes side by side: the function checks with their tests, and the layout to placement with the checks
+# of the placed design. Each step of a lane runs only when the one before has passed. The threads are
+# pinned, so that placement repeats exactly, and the two lanes fill the machine's 15 cores.
+CI_FUNCTION_THREADS ?= 6
+
 ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) test-model test-cases test-array test-array-eco equiv-cell
+	$(MAKE) -j 2 --output-sync=line ci-function ci-layout
+
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) -j 1 test-model test-cases test-array test-array-eco equiv-cell
+
+ci-layout:
 	$(MAKE) place THREADS=$(CI_THREADS)
-	$(MAKE) check-placed
-	$(MAKE) equiv-placed
+	$(MAKE) -j 1 check-placed check-floorplan
+	$(MAKE) -j 2 --output-sync=line equiv-placed ci-early
+
+ci-early:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_THREADS) --early $(PLACED_DEF) --out build/signoff/early
-	$(MAKE) check-floorplan
 
 # PLACED DESIGN
 # Constraints that match nothing, unconstrained endpoints, illegal macros and unconnected supplies.
@@ -50,10 +60,12 @@ equiv-final: $(EQUIV_REF) $(EQUIV_DIR)/final.v $(EQUIV_LIBS)
 equiv-eco: $(ECO)/synth/clu.v $(ECO_EQUIV_DIR)/clu_ref.v $(ECO_EQUIV_DIR)/final.v $(ECO_EQUIV_LIBS)
 	$(call equiv_eco_run,$(EQUIV_ECO_JOB))
 
+SCAN_OUT ?= build/scan_shift
 scan-shift:
-	scripts/scan_shift_sim $(FINAL_NETLIST)
+	scripts/scan_shift_sim $(FINAL_NETLIST) $(SCAN_OUT)
 
 # The RTL and the synthesized netlist, unless XCHECK_NETLIST names another.
 XCHECK_NETLIST ?= build/clu/synth/clu.v
+XCHECK_OUT ?= build/reset_xcheck
 reset-xcheck:
-	XCHECK_SIM="$(SIM) $(SIM_FLAGS)" scripts/reset_xcheck $(XCHECK_NETLIST)
+	XCHECK_SIM="$(SIM) $(SIM_FLAGS)" XCHECK_OUT=$(XCHECK_OUT) scripts/reset_xcheck $(XCHECK_NETLIST)

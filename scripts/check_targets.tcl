@@ -122,7 +122,7 @@ if {[catch {
         read_liberty -corner fast $fast
     }
 
-    set spef_dir build/targets
+    set spef_dir [expr {[info exists env(TARGETS_OUT)] ? $env(TARGETS_OUT) : "build/targets"}]
     if {[info exists env(SPEF)]} {
         set spef_file $env(SPEF)
     } else {
