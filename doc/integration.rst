@@ -1,0 +1,478 @@
+========================
+Oristano-CLU integration
+========================
+
+``clu`` goes into the chip as a hard block, once for each slice, in two revisions built from this
+repository. The first revision is the design frozen at RTL freeze. The second carries the late change of
+the second stepping (specification, section Late change) and is the first one's routed layout with 114
+cells added and 6 removed by script, so the two have the same outline, pins, supply grid and clock tree.
+They differ in the record's iteration field and the ID register.
+
+Each revision is handed over in a folder of its own, ``build/clu/views`` and ``build/eco/views``, which
+``make views`` fills: the abstract, Liberty timing models at SS and FF, the constraints, the netlist, the
+parasitics and the GDS. The first revision passed sign-off in the run of 2026-12-20 03:50 (commit 56876ee)
+and the second in the run of 06:21 (commit cda1869). The clean build started at 07:14 made both layouts
+again from the committed files, with DEFs of the same SHA-256. Every figure below names the run that made
+it, and the records of those runs are in ``runs/``. Pin and macro positions are those of the final DEFs.
+
+
+Outline and pins
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - die
+     - 231.012 by 178.2 um (41,166 um²), origin at the south-west corner
+   * - core
+     - 228.852 by 176.04 um, 1.08 um inside the die on every side
+   * - utilization
+     - 51.98% in the first revision (sign-off run of 2026-12-20 03:50) and 52.02% in the second (sign-off
+       run of 06:21)
+   * - macros
+     - eight ``fakeram7_64x256`` in two rows along the north and south edges of the west 170 um, and two
+       ``fakeram7_128x64`` east of them (see SRAM views and layout)
+
+The outline has been fixed since RTL freeze (specification, section Floorplan), and sign-off holds the
+second revision to the first one's outline, pins and pin order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 8 8 28
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Span along the edge
+   * - north
+     - ``clk``, ``rst_n``
+     - 2
+     - M5
+     - ``clk`` at x = 225.036 um, ``rst_n`` at 223.020 um
+   * - west
+     - ``cell_valid``, ``cell_first``, ``cell_region[2:0]``, ``cell_data[63:0]``
+     - 69
+     - M4
+     - y = 48.972 to 110.988 um
+   * - east
+     - ``rec_valid``, ``rec_last``, ``rec_data[127:0]``
+     - 130
+     - M4
+     - y = 64.812 to 126.636 um
+   * - south
+     - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr[11:0]``, ``pwdata[31:0]``,
+       ``prdata[31:0]``, ``pready``, ``pslverr``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 116
+     - M5
+     - x = 193.836 to 228.972 um
+
+Every signal pin is a shape of 0.084 by 0.024 um that reaches the die edge, 0.084 um deep. Neighbouring
+pins are at least 0.096 um apart, one track. The pin placer chose the order along each edge from the cells
+behind the pins, so it follows neither bit order nor port order. It is the same in both revisions.
+
+West edge, south to north, bits of ``cell_data`` unless named::
+
+    47 63 62 46 15 14 30 31 cell_region[2] cell_region[0] cell_region[1] cell_first cell_valid
+    44 43 41 42 45 40 39 38 36 37 35 28 33 32 34 26 27 60 25 58 59 24 23 57 29 56 22 55 21 54 61
+    20 19 17 52 53 51 16 18 49 48 50 12 11 10 9 7 8 5 6 13 4 3 1 2 0
+
+East edge, south to north, bits of ``rec_data`` unless named::
+
+    88 89 87 80 79 58 78 57 77 55 56 76 53 54 52 75 rec_last 86 51 85 74 84 83 82 81 73 72 113
+    117 33 120 50 104 5 111 71 49 rec_valid 102 103 4 112 99 108 34 48 106 127 70 125 107 123 98
+    105 100 3 69 101 35 47 68 46 36 67 45 66 37 44 65 43 109 2 0 38 126 114 110 121 116 115 124
+    64 42 122 119 118 1 41 39 63 40 32 31 30 62 29 28 27 26 61 25 60 24 59 6 23 22 95 7 97 91 92
+    94 93 96 90 8 15 17 9 21 14 16 20 18 19 10 13 11 12
+
+South edge, west to east, the pins stand in the sorted order of their names, one track apart. The first 100
+run from x = 193.836 to 203.148 um: ``paddr[10]``, ``paddr[11]``, ``paddr[2]`` to ``paddr[9]``, ``pclk``,
+``penable``, ``prdata`` (bits 0, 10 to 19, 1, 20 to 29, 2, 30, 31, 3 to 9), ``pready``, ``presetn``, ``psel``,
+``pslverr``, ``pwdata`` (in the order of ``prdata``), ``pwrite``, ``scan_en`` and ``scan_out`` (bits 0, 10 to
+15, 1 to 9). The last 18 run from x = 226.188 to 228.972 um: ``paddr[0]``, ``paddr[1]`` and ``scan_in`` (bits
+0, 10 to 15, 1 to 9). ``paddr[1:0]`` are not read (interface document, section Ports).
+
+The abstract is written from the routed layout with every occupied layer filled to the outline. It
+obstructs M1 to M8 and the LVT and SLVT implant layers over the whole die, the signal and supply pins
+included. The top can therefore route over the block only on M9 and the pad layer, and must reach each
+signal pin from outside the outline on the pin's own layer. Inside the block M8 carries only the supply
+straps, and signals stay on M1 to M7.
+
+
+Power
+=====
+
+The block has one supply, ``VDD`` and ``VSS``, and no power domains. Its grid is built on the layers below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 34
+
+   * - Layer
+     - Use
+     - Width and pitch of a pair
+   * - M1, M2
+     - rails along the cell rows
+     - 0.018 um, 0.54 um
+   * - M4
+     - the SRAMs' own supply bars, joined by vias to the M5 straps above them
+     - the macros' own
+   * - M5
+     - straps over the whole core, the macros included
+     - 0.12 um, 5.4 um
+   * - M6
+     - straps
+     - 0.288 um, 5.4 um
+   * - M7
+     - straps
+     - 0.544 um, 21.6 um
+   * - M8
+     - straps, the block's supply pins
+     - 1.6 um, 21.6 um
+
+The supply pins are eight ``VDD`` and eight ``VSS`` straps on M8, each 1.6 um wide and running west to east
+across the core, from x = 1.08 to 229.932 um. The ``VDD`` straps are centred at y = 7.68 + 21.6 k um and
+the ``VSS`` straps at y = 5.08 + 21.6 k um, for k = 0 to 7. The top connects its grid on M9 to every strap
+with vias along the strap's length. The block's drop was measured with the M8 straps as the sources, so a
+strap fed only at its ends, or not at all, does not give the measured figures.
+
+The specification limits the static drop to 3% of the supply on each rail (21 mV at 0.7 V), with every
+SRAM modeled at 2.5 mW when active (section Power grid). Sign-off measured the block's own drop on the
+workload at TT:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 24 24
+
+   * - Revision
+     - Drop in the block
+     - Power
+     - Run
+   * - first
+     - 13.6 mV (1.94%) on VDD, 15.6 mV (2.23%) on VSS, worst at ``u_energy_store.g_memory[0]``
+     - 57.95 mW
+     - sign-off, 2026-12-20 03:02
+   * - second
+     - 2.23% on the worse rail
+     - 57.95 mW
+     - sign-off, 2026-12-20 06:21
+
+The drop in the chip's grid, from its supply to the block's M8 straps, adds to the block's own. The chip's
+grid may therefore take at most 0.77% of the supply (5.4 mV) on either rail, at every point of every strap,
+while the block draws about 83 mA (57.95 mW at 0.7 V). The first revision leaves 1.06% (7.4 mV) on VDD,
+but the second revision's drop was recorded only for its worse rail, so the 0.77% holds for both rails.
+
+
+Clock
+=====
+
+The core clock comes from the chip's clock spine to ``clk`` at the north-east corner, because the slices
+stack in a column fed from one side. Inside, a trunk runs from the corner to the centre of the label array,
+and one tree below it is balanced over every sink, the ten SRAM clock pins included (specification, section
+Clocking). The second revision keeps that tree and hangs its 15 new registers on existing leaves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Specification
+     - First revision
+     - Second revision
+   * - insertion at SS, latest sink (ps)
+     - at most 350
+     - 232
+     - 239
+   * - insertion at FF, latest sink (ps)
+     - at most 350
+     - 155
+     - 162
+   * - skew over the ``clk`` sinks at SS and FF (ps)
+     - at most 80
+     - 25 and 23 over 7,225 sinks
+     - 26 and 24 over 7,240 sinks
+   * - mean latency and skew at SS, sign-off (ps)
+     -
+     - 204 and 16
+     - 204 and 16
+   * - port registers against the mean arrival (ps)
+     -
+     - within 6
+     - within 6
+
+The insertion and skew rows are the targets check, on the layout of 2026-12-20 02:17 for the first
+revision and on that of 06:21 for the second. They take the latest arrival of the rising edge at each sink
+with the constraints' derates. The sign-off rows are from the runs of 03:02 and 03:50, on one layout, for
+the first revision and of 06:21 for the second. The mean latency at FF of the final layouts was not
+recorded. All of these hold with ``clk`` driven as the constraints drive every input, by a
+``BUFx4_ASAP7_75t_R``, and a slower edge at the pin adds to them.
+
+The port budgets count from the mean clock arrival at the block's registers (interface document, section
+Port timing). The top must therefore deliver the edge to ``clk`` early enough that the block's registers
+see it together with the router's launching registers and the merger's capturing ones. Any difference comes
+out of those budgets. A block clock later than the router's shortens the hold margin of the cell stream,
+and one later than the merger's shortens the setup budget of the record stream. An earlier block clock
+does the reverse. The router and the merger were matched to the specification's 350 ps cap.
+
+``pclk`` enters on the south edge at x = 194.796 um and has a tree of its own. It is asynchronous to
+``clk`` in both modes, so the top does not balance the two. The targets check holds its insertion and skew
+to the same limits as those of ``clk``, but its own figures were not recorded. The APB budgets count from
+the mean ``pclk`` arrival at the bridge's registers, in the same way.
+
+
+Resets and start-up
+===================
+
+Each clock domain has its own active-low reset, ``rst_n`` for the core and ``presetn`` for the APB bridge.
+Each pin enters only a two-flop synchronizer, and every flop of the block has a synchronous reset or none.
+A reset therefore acts only at edges of its own clock, and its clock must run while it is low. The domain
+takes its reset values at the second edge after the first low sample and runs from the third edge after
+the last one (interface document, section Resets). What a reset of one domain alone does is in the
+specification, section Resets.
+
+At start-up the top applies, in order:
+
+1. the supplies, with ``scan_en`` at 0 and both resets low
+2. ``clk`` and ``pclk``, running while the resets stay low for at least two rising edges of their own clock
+3. the release of both resets, in either order, since the domains are independent
+4. the first APB access, no sooner than the third ``pclk`` edge after the last low sample of ``presetn``
+   and at least 100 ns after the last ``clk`` edge that sampled ``rst_n`` low, since an access that starts
+   sooner after the core reset may end with ``pslverr``
+5. over APB, the noise tables of the regions in use, ``NEIGHBOR_MODE``, and last ``CTRL.ENABLE``
+6. regions from the router
+
+The noise tables are never reset, so their contents are undefined after power-up, and a core reset alone
+keeps them. ``CTRL.ENABLE`` and ``NEIGHBOR_MODE`` return to 0 at every core reset, and first beats that
+arrive while ``CTRL.ENABLE`` is 0 are counted as dropped regions. Until a domain has taken its reset values,
+its outputs (``rec_valid``, ``pready``, ``pslverr``) are unknown and must be ignored. Holding the router,
+the merger and the APB master in reset at least as long covers this.
+
+``pclk`` runs at 100 MHz. The register map, with the table window and the table command, is in the
+Oristano-CLU interface document, section APB registers.
+
+
+Scan
+====
+
+Scan is full, with 16 chains. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, and no chain mixes
+clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 36 36
+
+   * - Chains
+     - Clock
+     - Flops, first revision
+     - Flops, second revision
+   * - 0 to 14
+     - ``clk``
+     - 481 each
+     - 481 each, but 491 in chain 4 and 486 in chain 10
+   * - 15
+     - ``pclk``
+     - 86
+     - 86
+
+The lengths are the targets check's, on the layouts of 2026-12-20 02:17 and 06:21. Both clocks shift at
+100 MHz, with ``scan_en`` held at 1 for the whole shift. A load of the longest chain takes 481 cycles in the
+first revision and 491 in the second (4.91 us). In shift every clock gate is open, and the SRAMs' chip and
+write enables are forced off, so the noise tables keep their contents. In functional operation ``scan_en``
+must be held at 0. The constraints tie it there, so nothing in that mode is timed with it toggling. The
+budgets of the scan ports in either mode are in the interface document, section Port timing.
+
+Each link runs from a flop's inverted output to the next flop's scan input, so the data are inverted at
+every flop. Pattern generation must take each chain's order and polarity from the hand-off netlist. No
+test patterns are delivered. The shift simulation through every chain of the routed netlist passed for both
+revisions (``SCAN PASS: 8347 bits compared over 16 chains`` and ``8652 bits``, clean build of 2026-12-20
+07:14).
+
+
+Revisions
+=========
+
+Software tells the revisions apart by the ID register at 0x000. Bits 15 to 8 hold the revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - First revision
+     - Second revision
+   * - ID register
+     - 0x434C_0106
+     - 0x434C_0206
+   * - ``rec_data[4:0]``, iteration field
+     - tied to 0
+     - registered, the converging iteration (1 to 20) or 0
+   * - record pins with timing arcs in the models
+     - 102
+     - 107
+   * - iteration field, clock to output at SS and FF
+     -
+     - 337.4 ps and 207.6 ps
+   * - placed cells
+     - 55,370
+     - 55,478
+   * - setup at SS and hold at FF, worst slack
+     - +86.3 ps and +8.4 ps
+     - +85.5 ps and +5.3 ps
+
+Model figures are from the views runs of 2026-12-20, and the others from the sign-off runs of 03:50 and
+06:21. Everything else at the ports is the same: the 317 ports, their pins, layers, positions and order,
+the outline, the supply pins and the port budgets. The merger must accept an iteration field of 0 from the
+first revision. Bits 127 to 105 of a record are 0 in both.
+
+
+SRAM views and layout
+=====================
+
+The ten SRAMs are the kit's ``fakeram7`` macros, which have one timing view, at typical conditions, and no
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 20 20 12
+
+   * - Instance
+     - Master
+     - Lower left (um)
+     - Orientation
+   * - ``u_noise_bank.g_table[0].u_sram.u_macro``
+     - ``fakeram7_64x256``
+     - 1.08, 130.32
+     - MY
+   * - ``u_noise_bank.g_table[1].u_sram.u_macro``
+     - ``fakeram7_64x256``
+     - 50.33, 130.32
+     - R0
+   * - ``u_noise_bank.g_table[2].u_sram.u_macro``
+     - ``fakeram7_64x256``
+     - 88.58, 130.32
+     - MY
+   * - ``u_noise_bank.g_table[3].u_sram.u_macro``
+     - ``fakeram7_64x256``
+     - 137.83, 130.32
+     - R0
+   * - ``u_noise_bank.g_table[4].u_sram.u_macro``
+     - ``fakeram7_64x256``
+     - 1.08, 1.08
+     - R180
+   * - ``u_noise_bank.g_table[5].u_sram.u_macro``
+     - ``fakeram7_64x256``
+     - 50.33, 1.08
+     - MX
+   * - ``u_noise_bank.g_table[6].u_sram.u_macro``
+     - ``fakeram7_64x256``
+     - 88.58, 1.08
+     - R180
+   * - ``u_noise_bank.g_table[7].u_sram.u_macro``
+     - ``fakeram7_64x256``
+     - 137.83, 1.08
+     - MX
+   * - ``u_energy_store.g_memory[0].u_sram.u_macro``
+     - ``fakeram7_128x64``
+     - 175.08, 155.52
+     - MY
+   * - ``u_energy_store.g_memory[1].u_sram.u_macro``
+     - ``fakeram7_128x64``
+     - 175.08, 1.08
+     - R180
+
+The typical view serves both corners, with twice the constraints' derate on the macros (10% in place of
+5%). The following are therefore estimates:
+
+* setup and hold on every path into and out of the macros, in particular the read data of the tables into
+  the classifier, the energy memories into the summer, and the hold of about 50 ps at the macros' inputs at
+  FF, which the hold repair met with 35 ps of clock uncertainty at the SRAM clock pins in place of 10
+* the clock arrival at the SRAM clock pins, which are among the latest sinks, since the typical view
+  gives their load
+* the power, of which 49.2 mW of 57.95 mW is in the SRAMs (sign-off run of 2026-12-20 03:02), and the
+  static drop, whose worst point is at an energy memory
+
+With no layout, the GDS holds the two masters as empty cells, placed as in the table. DRC and LVS took the
+macros as their LEF pins, so neither checked the inside of a macro or its spacing to the wiring around it.
+The top must merge the layout of each master into the empty cell of the same name, then run DRC and LVS over
+the block with them, and time the macro paths and compute the drop again with views characterized at SS
+and FF. The block's GDS holds the kit's standard cells, the taps and the filler cells, and no metal fill.
+
+
+Timing models
+=============
+
+Each revision's views folder holds 15 files, which ``make views`` writes from the routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Content
+   * - ``clu.lef``
+     - the abstract (see Outline and pins)
+   * - ``clu_MODE_CORNER.lib``
+     - Liberty models of the block in ``func`` and ``scan_shift`` at SS and FF, one cell ``clu`` each
+   * - ``clu_MODE_CORNER.sdc``
+     - hand-off constraints of the mode at that corner, naming only ports and clocks
+   * - ``clu_MODE_inner.sdc``
+     - the mode's exceptions inside the block, for a top that times the netlist flat
+   * - ``clu.v``
+     - the routed netlist, without fillers and taps
+   * - ``clu_slow.spef``, ``clu_fast.spef``
+     - the extracted parasitics, which differ only in name, because the kit's extraction rules have a
+       single model
+   * - ``clu.gds``
+     - the layout, with the SRAMs as empty cells
+
+Every mode and corner is written in a session of its own, with only that corner's libraries and parasitics
+and that mode's constraints loaded. A fast model written with both corners loaded kept the slow minimum
+period, which would hide hold misses at the top. The two modes give the same arcs, within 0.15 ps, because
+the scan flops' checks do not depend on ``scan_en``. They differ in their constraints: the clock periods,
+the value of ``scan_en`` and the scan port budgets.
+
+The top must apply the following with the models:
+
+* Resets. The reset pins carry no arc. The block bounds ``rst_n`` and ``presetn`` to 1,176 ps from the pin
+  to the first stage of their synchronizers, with hold waived, and the hand-off constraints hold that bound
+  as a port delay. At the instance pin the top has 1,093.2 ps at SS and 1,135.3 ps at FF for ``rst_n``, and
+  1,114.1 and 1,144.5 ps for ``presetn``, with no hold check.
+* Crossings. The four bounds between ``clk`` and ``pclk`` lie inside the block, and no model arc crosses
+  between the clocks, so a top that uses the models needs nothing for them. A top that times the netlist
+  flat sources ``clu_MODE_inner.sdc`` under ``current_instance`` of the block, with its clocks named
+  ``clk`` and ``pclk``.
+* Derates. The models' setup, hold and minimum-period checks carry the block's 5% derates, and their delay
+  arcs (clock to output, insertion) carry none. The top derates the delay arcs with its own OCV
+  (``-cell_delay``) and must not derate the checks again (``set_timing_derate -cell_check`` of 1.0 on the
+  instance, where it derates checks elsewhere).
+* Port budgets. The hand-off constraints count the budgets from a virtual twin of each clock
+  (``clk_at_registers``, ``pclk_at_registers``), whose early and late latency is the clock's arrival at the
+  block's registers at that corner: 185.3 to 216.7 ps at SS and 125.4 to 144.8 ps at FF for ``clk``. They
+  hold at a top with any netlist, since they name no inner pin. Timed with them, every input has the
+  sign-off slack to 0.05 ps. Outputs come out up to 30.9 ps lower at SS and 13.6 ps at FF than in sign-off,
+  because a virtual clock shares no clock path with the launching registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (views runs of 2026-12-20, both modes)
+     - SS
+     - FF
+   * - record clock to output, worst (``rec_data[92]``)
+     - 460.9 ps
+     - 268.8 ps
+   * - cell data setup, worst (``cell_data[62]``)
+     - 8.9 ps
+     - -27.7 ps
+   * - minimum period of ``clk``, first and second revision
+     - 1,107.5 ps and 1,108.7 ps
+     - 617.1 ps
+
+``make check-views`` compares the pins of the models, the abstract and the netlist, the fast corner against
+the slow one, the modes, the derates, the exceptions and the hand-off constraints. The record of the views
+runs gives its items and the bad inputs on which each was seen to fail. The abstract blocks M1 to M8 over
+the whole block, so the top routes over it only on M9 and above.
