@@ -30,12 +30,13 @@
   ],
   "bench": {
     "top": "clu_tb",
-    "files": ["tb/models/fakeram7_64x256.v", "tb/models/fakeram7_128x64.v", "tb/clu_tb.sv"],
+    "files": ["tb/clu_tb_probes.sv", "tb/models/fakeram7_64x256.v", "tb/models/fakeram7_128x64.v", "tb/clu_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=clusters", "+test=stream_errors", "+test=core_reset",
+    "defines": {"CLU_TB_PROBES": "1"},
+    "plusargs": ["+test=workload", "+test=typical", "+test=clusters", "+test=stream_errors", "+test=core_reset",
                  "+test=apb_reset", "+test=contention", "+test=registers"]
   },
   "spec": "doc/spec.rst",

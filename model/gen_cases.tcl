@@ -235,6 +235,101 @@ proc random_wanted {seeds {snake 0} {top_in_beat0 0}} {
     return $wanted
 }
 
+# Walk of a blob as add_blob takes it: the seed first, then the new cells of the walk.
+proc blob_cells {seed length} {
+    global rows
+    set cells [list $seed]
+    set eta [expr {$seed / 32}]
+    set phi [expr {$seed % 32}]
+    for {set step 0} {$step < $length} {incr step} {
+        set eta [expr {max(0, min($rows - 1, $eta + [random_between -1 1]))}]
+        set phi [expr {($phi + [random_between -1 1]) % 32}]
+        set index [cell $eta $phi]
+        if {$index ni $cells} {
+            lappend cells $index
+        }
+    }
+    return $cells
+}
+
+# Clusters that own a cell touch no cell of another cluster, so their seeds never merge.
+proc cluster_fits {cells owner} {
+    foreach index $cells {
+        if {[dict exists $owner $index]} {
+            return 0
+        }
+        foreach near [lindex [clu::neighbours 0] $index] {
+            if {[dict exists $owner $near]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# As random_wanted, but every seed and its blob stay clear of the other clusters, so each of the 16 highest seeds
+# keeps a record. Empty when the seeds do not fit.
+proc random_wanted_apart {seeds {snake 0} {top_in_beat0 0}} {
+    global rows
+    set wanted [dict create]
+    set owner [dict create]
+    set rows_free {}
+    set snake_row -2
+    if {$snake} {
+        set snake_row [random $rows]
+        add_snake wanted $snake_row [random 32] [random_between 23 28]
+        dict for {index class} $wanted {
+            dict set owner $index 0
+        }
+    }
+    for {set eta 0} {$eta < $rows} {incr eta} {
+        if {abs($eta - $snake_row) > 1} {
+            lappend rows_free $eta
+        }
+    }
+    for {set count 0} {$count < $seeds} {incr count} {
+        set placed 0
+        for {set try 0} {$try < 400 && !$placed} {incr try} {
+            set seed [cell [pick $rows_free] [random 32]]
+            if {$count == 0 && $top_in_beat0} {
+                set seed [random 4]
+            }
+            set cells [blob_cells $seed [expr {$try < 200 ? [random 7] : 0}]]
+            if {[cluster_fits $cells $owner]} {
+                dict set wanted $seed [expr {$count == 0 && $top_in_beat0 ? "top_seed" : "seed"}]
+                foreach index [lrange $cells 1 end] {
+                    dict set wanted $index grow
+                }
+                foreach index $cells {
+                    dict set owner $index [expr {$count + 1}]
+                }
+                set placed 1
+            }
+        }
+        if {!$placed} {
+            return {}
+        }
+    }
+
+    # stray grow cells, each next to one cluster at most
+    for {set count 0} {$count < 12} {incr count} {
+        set index [cell [pick $rows_free] [random 32]]
+        if {[dict exists $wanted $index]} {
+            continue
+        }
+        set touched {}
+        foreach near [lindex [clu::neighbours 0] $index] {
+            if {[dict exists $owner $near] && [dict get $owner $near] ni $touched} {
+                lappend touched [dict get $owner $near]
+            }
+        }
+        if {[llength $touched] <= 1} {
+            dict set wanted $index grow
+        }
+    }
+    return $wanted
+}
+
 # Turns wanted classes into cells; snake and top seeds get the highest energy of the region.
 proc build_random {wanted words} {
     set plain [dict create]
@@ -439,8 +534,47 @@ proc case_workload {} {
         set cells [build_random $wanted [table_words $tables $region]]
         place lines [expr {96 * $number}] $region [region_data $cells]
     }
+
+    # Regions of 16 records back to back give the longest latency of the schedule, B + 103 + 16. They follow the
+    # same mix of snakes and seed positions, with clusters kept apart so that no two of the 16 seeds merge.
+    for {set number $regions} {$number < $regions + 6} {incr number} {
+        set region [expr {($number * 5 + $number / 8) % 8}]
+        set snake [expr {$number % 5 == 2 || $number % 7 == 4}]
+        set words [table_words $tables $region]
+        while 1 {
+            set wanted [random_wanted_apart [pick {16 18 20 24}] $snake [expr {$number % 3 == 1}]]
+            if {$wanted eq ""} {
+                continue
+            }
+            set cells [build_random $wanted $words]
+            set check [clu::process_region [region_data $cells] $words $region 0]
+            if {[llength [dict get $check records]] == 16 && [dict get $check converged] != $snake} {
+                break
+            }
+        }
+        place lines [expr {96 * $number}] $region [region_data $cells]
+    }
     set result [write_case workload $lines $tables {} 1 0 $seed]
     error_counters_zero workload $result
+
+    # the longest latency is in the case, twice in a row
+    set longest [expr {$clu::beats + 103 + 16}]
+    set worst 0
+    set runs 0
+    set previous 0
+    foreach region [dict get $result regions] {
+        set count [llength [dict get $region records]]
+        if {$count == 16 && $previous == 16} {
+            incr runs
+        }
+        set previous $count
+        if {$count > 0} {
+            set worst [expr {max($worst, $clu::beats + 103 + $count)}]
+        }
+    }
+    if {$worst != $longest || $runs < 2} {
+        error "workload: longest latency $worst cycles, not $longest, or too few regions of 16 records in a row"
+    }
 
     # neighbouring regions differ in convergence and seed positions somewhere in the run
     set differ 0
@@ -455,6 +589,155 @@ proc case_workload {} {
     if {$differ < 5 || [dict get $result counters noconv] < 4} {
         error "workload: too few convergence changes ($differ) or non-converged regions"
     }
+}
+
+# TYPICAL REGIONS
+
+proc gaussian {sigma} {
+    set u [expr {1.0 - rand()}]
+    return [expr {$sigma * sqrt(-2.0 * log($u)) * cos(6.283185307179586 * rand())}]
+}
+
+# Counting cells (seed or grow) joined to a seed, each with its distance in steps from the nearest seed.
+proc seed_distances {classes} {
+    set distance [dict create]
+    set front {}
+    set index 0
+    foreach class $classes {
+        if {$class == 2} {
+            dict set distance $index 0
+            lappend front $index
+        }
+        incr index
+    }
+    while {[llength $front]} {
+        set next {}
+        foreach index $front {
+            foreach near [lindex [clu::neighbours 0] $index] {
+                if {[lindex $classes $near] != 0 && ![dict exists $distance $near]} {
+                    dict set distance $near [expr {[dict get $distance $index] + 1}]
+                    lappend next $near
+                }
+            }
+        }
+        set front $next
+    }
+    return $distance
+}
+
+# Noise in every cell, Gaussian with the sigma of the cell's random gain, and one to four showers, each a seed
+# with up to eight grow cells among its neighbours. Returns the cells and the shower cells.
+proc typical_draw {words} {
+    set cells [dict create]
+    for {set index 0} {$index < $clu::cells} {incr index} {
+        set gain [random 4]
+        set sigma [clu::table_sigma [lindex $words [expr {$index / 4}]] [expr {$index % 4}] $gain]
+        set energy [expr {max(-8192, min(8191, int(round([gaussian $sigma]))))}]
+        dict set cells $index [list $energy $gain]
+    }
+    set shower_cells {}
+    set showers [random_between 1 4]
+    for {set count 0} {$count < $showers} {incr count} {
+        set seed [random $clu::cells]
+        set word [lindex $words [expr {$seed / 4}]]
+        set gain [random 4]
+        set sigma [clu::table_sigma $word [expr {$seed % 4}] $gain]
+        dict set cells $seed [list [random_between [expr {4 * $sigma + 1}] [expr {min(8191, 4 * $sigma + 2000)}]] $gain]
+        lappend shower_cells $seed
+        set around [shuffle [lindex [clu::neighbours 0] $seed]]
+        foreach index [lrange $around 0 [expr {[random 9] - 1}]] {
+            set word [lindex $words [expr {$index / 4}]]
+            set gain [random 4]
+            set sigma [clu::table_sigma $word [expr {$index % 4}] $gain]
+            dict set cells $index [list [random_between [expr {2 * $sigma + 1}] [expr {4 * $sigma}]] $gain]
+            lappend shower_cells $index
+        }
+    }
+    return [list $cells $shower_cells $showers]
+}
+
+proc case_typical {} {
+    set seed 7007
+    expr {srand($seed)}
+
+    # four table words with sigma 20 to 400, so that a seed of any gain fits in 14 bits
+    set values {}
+    for {set count 0} {$count < 4} {incr count} {
+        set sigmas {}
+        for {set position 0} {$position < 16} {incr position} {
+            lappend sigmas [random_between 20 400]
+        }
+        lappend values [noise_word $sigmas]
+    }
+    set tables [dict create]
+    for {set table 0} {$table < 8} {incr table} {
+        for {set word 0} {$word < $clu::beats} {incr word} {
+            dict set tables "$table $word" [pick $values]
+        }
+    }
+
+    # Draws that break the definition are drawn again: a cell more than two steps from a seed along grow
+    # cells, a region that does not converge by iteration 5, or an overlap that leaves fewer seeds than showers.
+    set lines {}
+    set regions 48
+    set redrawn 0
+    set noise_cells 0
+    set noise_grow 0
+    set noise_seeds {}
+    for {set number 0} {$number < $regions} {incr number} {
+        set region [expr {($number * 5 + $number / 8) % 8}]
+        set words [table_words $tables $region]
+        while 1 {
+            lassign [typical_draw $words] cells shower_cells showers
+            set result [clu::process_region [region_data $cells] $words $region 0]
+            set classes [dict get $result classes]
+            set far 0
+            dict for {index steps} [seed_distances $classes] {
+                if {$steps > 2} {
+                    set far 1
+                }
+            }
+            set quiet [dict get $result quiet_step]
+            set grow_here 0
+            set seeds_here 0
+            set index 0
+            foreach class $classes {
+                if {$index ni $shower_cells} {
+                    incr grow_here [expr {$class == 1}]
+                    incr seeds_here [expr {$class == 2}]
+                }
+                incr index
+            }
+            set shower_seeds [expr {[llength [lsearch -all -exact $classes 2]] - $seeds_here}]
+            if {!$far && $quiet >= 1 && $quiet <= 5 && $shower_seeds == $showers} {
+                break
+            }
+            incr redrawn
+        }
+        incr noise_cells [expr {$clu::cells - [llength [lsort -unique $shower_cells]]}]
+        incr noise_grow $grow_here
+        lappend noise_seeds $seeds_here
+        place lines [expr {96 * $number}] $region [region_data $cells]
+    }
+    set result [write_case typical $lines $tables {} 1 0 $seed]
+    error_counters_zero typical $result
+
+    # occupancy and iteration field of every region
+    set share [expr {100.0 * $noise_grow / $noise_cells}]
+    if {$share < 3.5 || $share > 5.7} {
+        error "typical: [format %.2f $share]% of the noise cells are grow cells, expected about 4.6%"
+    }
+    set iterations {}
+    foreach region [dict get $result regions] extra $noise_seeds {
+        set seeds [expr {[llength [lsearch -all -exact [dict get $region classes] 2]] - $extra}]
+        set quiet [dict get $region quiet_step]
+        if {$seeds < 1 || $seeds > 4 || ![dict get $region converged] || $quiet < 1 || $quiet > 5} {
+            error "typical: region from cycle [dict get $region first_cycle] has $seeds showers and iteration $quiet"
+        }
+        dict incr iterations $quiet
+    }
+    puts [format "%-16s %d regions drawn again, %.2f%% of the noise cells grow, iterations %s" typical $redrawn \
+        $share [lsort -stride 2 -integer $iterations]]
 }
 
 # CLUSTER REGIONS ON THE FLAT TABLE
@@ -961,7 +1244,7 @@ proc case_array_clusters {} {
 # MAIN
 
 file mkdir $out
-foreach name {workload clusters stream_errors array_random array_seeds array_clusters} {
+foreach name {workload typical clusters stream_errors array_random array_seeds array_clusters} {
     if {$only eq "" || $name in [split $only ,]} {
         case_$name
     }

@@ -35,6 +35,7 @@ localparam int  TABLE_EDGES         = 20;    // the same for a table command
 localparam int  APB_RESET_EDGES     = 13;    // access on the bus at edge L+3 ends by edge L+13
 localparam int  WINDOW_ITERATIONS   = 20;
 localparam int  EVEN_TABLE          = 7;     // noise table that the directed regions rewrite
+localparam int  TIED_ENERGY         = 1535;  // 0x5FF, every low bit set
 localparam int  MID_RESET_WIDTH     = 16;    // rst_n low for this many edges in the mid-traffic reset
 localparam int  MID_RESET_STRAYS    = 8;     // beats of the cut region sampled after that reset
 localparam real WATCHDOG_NS         = 3.0e6;
@@ -108,6 +109,18 @@ clu dut (
     .scan_out    (scan_out)
 );
 
+// POWER WINDOW
+// Sign-off power counts from the first beat of the run to its last record, leaving out the table load.
+realtime traffic_start_ns = -1.0;
+realtime traffic_end_ns = -1.0;
+
+always @(posedge clk) begin
+    if (cell_valid === 1'b1 && traffic_start_ns < 0.0)
+        traffic_start_ns = $realtime;
+    if (rec_valid === 1'b1)
+        traffic_end_ns = $realtime;
+end
+
 // ERROR REPORTING
 string test_name = "";
 int    errors = 0;
@@ -115,6 +128,14 @@ int    errors = 0;
 function automatic void fail(string message);
     errors++;
     $display("BENCH FAIL %s at %0.3f ns, cycle %0d: %s", test_name, $realtime, cycle, message);
+endfunction
+
+// Both edges of the region traffic, for the power window
+function automatic void print_traffic_window();
+    if (traffic_start_ns < 0.0 || traffic_end_ns <= traffic_start_ns)
+        fail($sformatf("no region traffic seen (%0.3f to %0.3f ns)", traffic_start_ns, traffic_end_ns));
+    $display("FIGURE traffic_start_ns %0.3f", traffic_start_ns);
+    $display("FIGURE traffic_end_ns %0.3f", traffic_end_ns);
 endfunction
 
 always @(errors) begin
@@ -125,9 +146,9 @@ always @(errors) begin
     end
 end
 
+// The format is one literal, because the simulator takes a concatenated format for a number to print
 function automatic string record_text(logic [127:0] data);
-    return $sformatf({"label %0d region %0d seed eta %0d phi %0d count %0d energy %0d eta_sum %0d ",
-                      "phi_sum %0d conv %0d iter %0d high %0h"},
+    return $sformatf("label %0d region %0d seed eta %0d phi %0d count %0d energy %0d eta_sum %0d phi_sum %0d conv %0d iter %0d high %0h",
                      data[101:98], data[104:102], data[97:95], data[94:90], data[89:81],
                      $signed(data[80:59]), $signed(data[58:33]), $signed(data[32:6]), data[5], data[4:0],
                      data[127:105]);
@@ -270,6 +291,253 @@ task automatic drain_records();
     repeat (40) @(negedge clk);
 endtask
 
+// MEMORY STROBES
+// Every access of every macro must have a cause that the documents give: a classifier read of the beat that
+// was on the pins TABLE_READ_DELAY cycles before, a table command in flight on that table and word, an energy
+// write of a beat, or the summer's read of a region at its fixed cycle.
+localparam int TABLE_READ_DELAY    = 3;     // beat in cycle c, its table word read at the edge ending c + 3
+localparam int ENERGY_WRITE_DELAY  = 4;     // beat in cycle c, written at the edge ending c + 4
+localparam int ENERGY_READ_DELAY   = 34;    // beat b of a region from cycle s, read at the edge ending s + B + 34 + b
+localparam int PIN_HISTORY         = 512;
+
+int pin_beat[PIN_HISTORY];                  // beat index in its run from a first beat, -1 outside one
+int pin_region[PIN_HISTORY];
+int frame_beat = -1;
+int frame_region = 0;
+
+always @(posedge clk) begin
+    if (cell_valid === 1'b1 && cell_first === 1'b1) begin
+        frame_beat = 0;
+        frame_region = int'(cell_region);
+    end else if (cell_valid === 1'b1 && frame_beat >= 0 && frame_beat < beats_per_region - 1) begin
+        frame_beat++;
+    end else begin
+        frame_beat = -1;
+    end
+    pin_beat[cycle % PIN_HISTORY] = frame_beat;
+    pin_region[cycle % PIN_HISTORY] = frame_region;
+end
+
+function automatic int beat_at(int at, int table_index);
+    if (at < 0 || at <= cycle - PIN_HISTORY)
+        return -1;
+    if (table_index >= 0 && pin_region[at % PIN_HISTORY] != table_index)
+        return -1;
+    return pin_beat[at % PIN_HISTORY];
+endfunction
+
+function automatic string direction(bit write);
+    if (write)
+        return "write";
+    return "read";
+endfunction
+
+// Table command in flight, and TABLE_ADDR as the core holds it
+bit table_command_open = 1'b0;
+bit table_command_write;
+int table_command_table;
+int table_command_word;
+int table_command_accesses;
+int table_address_now = 0;
+int table_commands_seen = 0;
+
+function automatic void table_command_begin(input logic [11:0] addr, input logic [31:0] wdata);
+    if (addr[11:2] != ADDR_TABLE_CMD[11:2] || (wdata != 32'd1 && wdata != 32'd2))
+        return;
+    table_command_open = 1'b1;
+    table_command_write = wdata == 32'd1;
+    table_command_table = (table_address_now >> 8) & 7;
+    table_command_word = table_address_now & 63;
+    table_command_accesses = 0;
+    table_commands_seen++;
+endfunction
+
+// A command that ends with pslverr or is abandoned is not carried out, so it wrote nothing
+function automatic void table_command_end(input bit served);
+    if (!table_command_open)
+        return;
+    table_command_open = 1'b0;
+    if (!monitor_on)
+        return;
+    if (served && table_command_accesses == 0)
+        fail($sformatf("table %s command on table %0d word %0d ended without a macro access",
+                       direction(table_command_write), table_command_table, table_command_word));
+    if (!served && table_command_write && table_command_accesses != 0)
+        fail($sformatf("table write command on table %0d word %0d was not served, yet wrote the macro",
+                       table_command_table, table_command_word));
+endfunction
+
+int last_table_read[8];                     // cycle of the last classifier read of each table
+int last_table_word[8];
+int energy_owner[2][128];                   // first cycle of the region that last wrote each word
+int energy_region_start[2];
+int energy_region_half[2];
+int memory_accesses = 0;
+
+initial begin
+    foreach (last_table_read[t])
+        last_table_read[t] = -10;
+    foreach (energy_owner[m, a])
+        energy_owner[m][a] = -1;
+    energy_region_start = '{-1, -1};
+end
+
+function automatic void check_access(clu_tb_probes::access_t access);
+    string name;
+    int    beat;
+    memory_accesses++;
+    if (access.memory < 8)
+        name = $sformatf("noise table %0d", access.memory);
+    else
+        name = $sformatf("energy memory %0d", access.memory - 8);
+    if (access.unknown) begin
+        fail($sformatf("%s: strobe or address unknown at the edge ending cycle %0d", name, access.cyc));
+        return;
+    end
+
+    // noise tables
+    if (access.memory < 8) begin
+        int t;
+        t = access.memory;
+        beat = beat_at(access.cyc - TABLE_READ_DELAY, t);
+        if (!access.write && beat >= 0 && beat == access.address) begin
+            last_table_read[t] = access.cyc;
+            last_table_word[t] = beat;
+            return;
+        end
+        if (access.write && last_table_read[t] == access.cyc - 1 && last_table_word[t] < beats_per_region - 1
+            && beat == last_table_word[t] + 1)
+            fail($sformatf("%s written in cycle %0d, inside the classification of a region", name, access.cyc));
+        if (table_command_open && table_command_table == t && table_command_word == access.address
+            && table_command_write == access.write && !(access.write && table_command_accesses != 0)) begin
+            table_command_accesses++;
+            return;
+        end
+        fail($sformatf("%s %s of word %0d at the edge ending cycle %0d has no cause", name,
+                       direction(access.write), access.address, access.cyc));
+        return;
+    end
+
+    // energy memories
+    begin
+        int m;
+        int start;
+        m = access.memory - 8;
+        if (access.write) begin
+            beat = beat_at(access.cyc - ENERGY_WRITE_DELAY, -1);
+            if (beat < 0 || beat != access.address % 64) begin
+                fail($sformatf("%s write of word %0d at the edge ending cycle %0d has no beat", name,
+                               access.address, access.cyc));
+                return;
+            end
+            start = access.cyc - ENERGY_WRITE_DELAY - beat;
+            if (energy_region_start[m] == start && energy_region_half[m] != access.address / 64)
+                fail($sformatf("%s: one region written to both halves", name));
+            energy_region_start[m] = start;
+            energy_region_half[m] = access.address / 64;
+            energy_owner[m][access.address] = start;
+        end else begin
+            start = energy_owner[m][access.address];
+            if (start < 0 || access.cyc != start + beats_per_region + ENERGY_READ_DELAY + access.address % 64)
+                fail($sformatf("%s read of word %0d at the edge ending cycle %0d is not the summer's read of %s",
+                               name, access.address, access.cyc,
+                               start < 0 ? "any region" : $sformatf("the region from cycle %0d", start)));
+        end
+    end
+endfunction
+
+always @(negedge clk) begin
+    clu_tb_probes::cycle_now = cycle;
+    while (clu_tb_probes::accesses.size() != 0) begin
+        clu_tb_probes::access_t access;
+        access = clu_tb_probes::accesses.pop_front();
+        if (monitor_on)
+            check_access(access);
+    end
+end
+
+// TILE CLOCKS
+// For a region from cycle s, the label gate of every tile pulses for the class writes of its two beats, the
+// four rank-load cycles and the window iterations that run, and then not again before the next region's
+// class writes, which start in cycle s + 102. The first revision runs all 20 iterations. The second closes
+// the gates from the cycle after all-clear, so only iterations 1 to q + 1 run when iteration q is the first
+// that changed nothing. The snapshot gates pulse once, at the snapshot in cycle s + B + 33.
+localparam int CLASS_WRITE_DELAY   = 6;     // beat in cycle c, class write at the edge ending c + 6
+localparam int WINDOW_DELAY        = 11;    // iteration i at the edge ending s + B + 11 + i
+
+typedef struct {
+    int start;
+    int quiet;
+    int clocked;
+    int stage;
+    int counts[64];
+} gate_frame_t;
+
+gate_frame_t gate_frames[$];
+int          gate_regions_checked = 0;
+bit          gate_probes = 1'b0;
+
+function automatic bit second_revision();
+    return id_value[15:8] == 8'h02;
+endfunction
+
+// quiet: first window iteration that changed nothing, 0 when none did
+function automatic void expect_gates(int start, int quiet);
+    gate_frame_t frame;
+    if (!gate_probes)
+        return;
+    if (start + CLASS_WRITE_DELAY <= cycle) begin
+        fail($sformatf("clock gate check for the region from cycle %0d was set up too late", start));
+        return;
+    end
+    frame.start = start;
+    frame.quiet = quiet;
+    frame.clocked = (second_revision() && quiet > 0 && quiet < WINDOW_ITERATIONS) ? quiet + 1 : WINDOW_ITERATIONS;
+    frame.stage = 0;
+    gate_frames.push_back(frame);
+endfunction
+
+function automatic string gate_name(int g);
+    if (g < 32)
+        return "label";
+    return "snapshot";
+endfunction
+
+function automatic void check_gate_pulses(input int i, input int tile_pulses, input int snapshot_pulses,
+                                          input string what);
+    for (int g = 0; g < 64; g++) begin
+        int expected;
+        int pulses;
+        if (g % 32 >= 4 * eta_rows)
+            continue;
+        expected = g < 32 ? tile_pulses : snapshot_pulses;
+        pulses = clu_tb_probes::gate_pulses[g] - gate_frames[i].counts[g];
+        if (pulses != expected)
+            fail($sformatf("%s gate of tile %0d pulsed %0d times %s of the region from cycle %0d, expected %0d (quiet %0d)",
+                           gate_name(g), g % 32, pulses, what, gate_frames[i].start, expected, gate_frames[i].quiet));
+        gate_frames[i].counts[g] = clu_tb_probes::gate_pulses[g];
+    end
+endfunction
+
+always @(negedge clk) begin
+    for (int i = 0; i < gate_frames.size(); i++) begin
+        if (gate_frames[i].stage == 0 && cycle == gate_frames[i].start + CLASS_WRITE_DELAY) begin
+            gate_frames[i].counts = clu_tb_probes::gate_pulses;
+            gate_frames[i].stage = 1;
+        end else if (gate_frames[i].stage == 1
+                     && cycle == gate_frames[i].start + beats_per_region + WINDOW_DELAY + gate_frames[i].clocked + 1) begin
+            check_gate_pulses(i, 6 + gate_frames[i].clocked, 0, "up to its last clocked iteration");
+            gate_frames[i].stage = 2;
+        end else if (gate_frames[i].stage == 2 && cycle == gate_frames[i].start + REGION_INTERVAL + CLASS_WRITE_DELAY) begin
+            check_gate_pulses(i, 0, 1, "after its last clocked iteration");
+            gate_frames[i].stage = 3;
+            gate_regions_checked++;
+        end
+    end
+    while (gate_frames.size() != 0 && gate_frames[0].stage == 3)
+        void'(gate_frames.pop_front());
+end
+
 // APB MASTER
 bit      apb_check_on = 1'b0;
 int      apb_serial = 0;
@@ -346,9 +614,13 @@ task automatic apb_transfer_body(input bit write, input logic [11:0] addr, input
     pwdata = write ? wdata : $urandom;
     apb_start_edge = pcycle + 1;
     apb_start_edge_time = $realtime + pclk_ns / 2.0;
+    if (write)
+        table_command_begin(addr, wdata);
     @(negedge pclk);
-    if (apb_abort_serial == serial)
+    if (apb_abort_serial == serial) begin
+        table_command_end(1'b0);
         return;
+    end
 
     // access
     penable = 1'b1;
@@ -359,14 +631,20 @@ task automatic apb_transfer_body(input bit write, input logic [11:0] addr, input
             psel = 1'b0;
             penable = 1'b0;
             apb_end_time = $realtime;
+            table_command_end(1'b0);
             return;
         end
         @(negedge pclk);
-        if (apb_abort_serial == serial)
+        if (apb_abort_serial == serial) begin
+            table_command_end(1'b0);
             return;
+        end
     end
     rdata = prdata;
     error = pslverr;
+    table_command_end(write && pslverr === 1'b0);
+    if (write && pslverr === 1'b0 && addr[11:2] == ADDR_TABLE_ADDR[11:2])
+        table_address_now = int'(wdata & 32'h0000_073F);
     end_pcycle = pcycle + 1;
     apb_end_edge_time = $realtime + pclk_ns / 2.0;
     if (!write && $isunknown(prdata) && pslverr === 1'b0)
@@ -553,6 +831,7 @@ function automatic void forget_stage();
     for (int i = 0; i < 8; i++)
         stage_shadow[i] = 32'd0;
     table_addr_shadow = 32'd0;
+    table_address_now = 0;
 endfunction
 
 task automatic stage_word(input logic [255:0] value);
@@ -828,6 +1107,14 @@ function automatic int last_seed_word(int r);
     return word;
 endfunction
 
+// First window iteration that changed nothing, from the iteration field of the second revision's records. A
+// region without a record has no seed, so its first iteration changes nothing.
+function automatic int region_quiet(int r);
+    if (region_records[r] == 0)
+        return 1;
+    return int'(case_records[region_first_record[r]][4:0]);
+endfunction
+
 // Runs the whole case from its line 0 in the next cycles
 task automatic run_case(input logic [7:0] table_mask, output int base);
     int          setting;
@@ -844,6 +1131,10 @@ task automatic run_case(input logic [7:0] table_mask, output int base);
             rec = case_records[region_first_record[r] + j];
             expect_record(base + int'(rec[163:132]), rec[127:0], rec[128], base + region_line[r]);
         end
+    if (case_counters[1] == 0 && case_counters[2] == 0 && case_counters[3] == 0)
+        foreach (region_line[r])
+            if (region_clean[r] && region_enabled[r] == 1)
+                expect_gates(base + region_line[r], region_quiet(r));
 
     // settings go out in file order when their line is driven
     for (setting = 0; setting < int'(case_config[7]); setting++) begin
@@ -1055,6 +1346,7 @@ endtask
 // Sends the model's region with its first beat in cycle start and expects the model's records
 task automatic send_model_region(input int table_index, input logic [1:0] mode, input int start);
     run_model(table_index, mode);
+    expect_gates(start, model_quiet);
     for (int b = 0; b < beats_per_region; b++)
         push_beat(start + b, 1'b1, b == 0, 3'(table_index), model_beats[b]);
     foreach (model_records[j])
@@ -1156,7 +1448,28 @@ task automatic start_common();
         fail($sformatf("ID gives %0d eta rows", id[7:0]));
     beats_per_region = 8 * eta_rows;
     id_value = id;
+    check_probes();
 endtask
+
+// Every macro must report, or the strobe check would pass unseen. The gate probes are there only in the tile
+// clock test, which asks for them with +tile_clocks.
+function automatic void check_probes();
+    int gates;
+    foreach (clu_tb_probes::strange_names[i])
+        fail($sformatf("probe in an instance the bench does not know: %s", clu_tb_probes::strange_names[i]));
+    for (int m = 0; m < 10; m++)
+        if (clu_tb_probes::memories_found[m] != 1)
+            fail($sformatf("memory %0d reported from %0d instances, expected 1", m, clu_tb_probes::memories_found[m]));
+    gates = 0;
+    foreach (clu_tb_probes::gates_found[g])
+        gates += clu_tb_probes::gates_found[g];
+    gate_probes = gates != 0;
+    if (gate_probes || $test$plusargs("tile_clocks"))
+        for (int g = 0; g < 64; g++)
+            if (clu_tb_probes::gates_found[g] != int'(g % 32 < 4 * eta_rows))
+                fail($sformatf("%0d probes found for the %s gate of tile %0d", clu_tb_probes::gates_found[g],
+                               gate_name(g), g % 32));
+endfunction
 
 // RUN: WORKLOAD
 task automatic test_workload();
@@ -1182,10 +1495,52 @@ task automatic test_workload();
         fail($sformatf("workload: %0d regions sent, %0d accepted, %0d dropped", regions, counts[0], counts[1]));
     if (counts[2] != 0 || counts[3] != 0)
         fail("workload: ordinary traffic raised an error count");
+    if (region_records.max()[0] != 16)
+        fail("workload has no region of 16 records, so its latency is not the longest");
+    print_traffic_window();
     $display("FIGURE latency_cycles %0d", latency_worst);
     $display("FIGURE region_interval_cycles %0d", (last_line - first_line + regions - 2) / (regions - 1));
     $display("SUMMARY workload: %0d regions, %0d records matched, worst latency %0d cycles",
              regions, records_matched, latency_worst);
+endtask
+
+// RUN: TYPICAL
+// Regions as the detector sees them in a normal crossing, each converged by iteration 5
+task automatic test_typical();
+    int base;
+    int regions;
+    int fields;
+    start_common();
+    load_case("typical");
+    run_case(8'hFF, base);
+    regions = region_line.size();
+    if (regions < 24) begin
+        fail($sformatf("typical case has only %0d regions", regions));
+        return;
+    end
+    for (int i = 1; i < regions; i++)
+        if (region_line[i] - region_line[i - 1] != REGION_INTERVAL)
+            fail($sformatf("typical regions %0d and %0d are %0d cycles apart", i - 1, i,
+                           region_line[i] - region_line[i - 1]));
+    if (counts[0] != 32'(regions) || counts[1] != 0 || counts[2] != 0 || counts[3] != 0 || counts[4] != 0)
+        fail("typical: a region was not accepted, raised an error or did not converge");
+
+    // the records that the run matched carry these fields
+    fields = 0;
+    foreach (region_line[r]) begin
+        if (region_records[r] == 0)
+            fail($sformatf("typical region %0d has no record", r));
+        for (int j = 0; j < region_records[r]; j++) begin
+            logic [127:0] data;
+            data = case_records[region_first_record[r] + j][127:0];
+            if (data[5] !== 1'b1 || (second_revision() && (data[4:0] < 5'd1 || data[4:0] > 5'd5)))
+                fail($sformatf("typical region %0d record %0d: %s", r, j, record_text(data)));
+            fields++;
+        end
+    end
+    print_traffic_window();
+    $display("SUMMARY typical: %0d regions, %0d records matched, %0d of them converged%s", regions, records_matched,
+             fields, second_revision() ? " by iteration 5" : "");
 endtask
 
 // RUN: CLUSTERS
@@ -1207,6 +1562,8 @@ task automatic test_clusters();
     apb_write(ADDR_CTRL, 32'd1);
     load_even_table(EVEN_TABLE);
     run_rank_matrix(EVEN_TABLE);
+    run_beat_seeds(EVEN_TABLE);
+    run_last_place_ties(EVEN_TABLE);
     run_late_convergence(EVEN_TABLE);
     $display("SUMMARY clusters: %0d regions, %0d records matched, NEIGHBOR_MODE values %b",
              region_line.size(), records_matched, 4'(modes_seen));
@@ -1246,6 +1603,109 @@ task automatic run_rank_matrix(input int table_index);
     drain_records();
     check_count_steps(previous, regions, 0, 0, 0, noconv, noconv != 0 ? STATUS_NOCONV : 4'd0, "rank matrix");
     $display("rank matrix: %0d regions", regions);
+endtask
+
+// Four seeds of one beat, in each of the 24 orders of their energies over the lanes, take the last four places
+// of the sorter. Twelve stronger seeds come in earlier beats, or in later ones so that the four are merged into
+// an almost empty list and pushed down. Two more groups mix them with lower list entries, one of which ties
+// with a lane.
+task automatic run_beat_seeds(input int table_index);
+    int          values[4] = '{1000, 1100, 1200, 1300};
+    int          orders[$];
+    int          start;
+    int          regions;
+    int          noconv;
+    logic [31:0] previous[6];
+    for (int a = 0; a < 4; a++)
+        for (int b = 0; b < 4; b++)
+            for (int c = 0; c < 4; c++)
+                for (int d = 0; d < 4; d++)
+                    if (a != b && a != c && a != d && b != c && b != d && c != d)
+                        orders.push_back(64 * a + 16 * b + 4 * c + d);
+    read_counts();
+    previous = counts;
+    start = cycle + 8;
+    regions = 0;
+    noconv = 0;
+    for (int group = 0; group < 4; group++)
+        foreach (orders[n]) begin
+            int four_row;
+            int rows[2];
+            int others[$];
+            four_row = group == 1 ? 0 : eta_rows - 1;
+            rows = group == 1 ? '{2, 4} : '{0, 2};
+            case (group)
+                0, 1: for (int j = 0; j < 12; j++) others.push_back(6000 - 100 * j);
+                2: begin
+                    for (int j = 0; j < 10; j++) others.push_back(6000 - 100 * j);
+                    others.push_back(1250);
+                    others.push_back(1050);
+                end
+                default: begin
+                    for (int j = 0; j < 11; j++) others.push_back(6000 - 100 * j);
+                    others.push_back(1100);
+                end
+            endcase
+            model_background();
+            foreach (others[j])
+                model_set_cell(rows[j % 2], 3 * (j / 2), 2'($urandom), others[j]);
+            for (int lane = 0; lane < 4; lane++)
+                model_set_cell(four_row, 8 + lane, 2'($urandom), values[(orders[n] >> (6 - 2 * lane)) & 3]);
+            send_model_region(table_index, 2'd0, start + regions * REGION_INTERVAL);
+            noconv += int'(!model_converged);
+            regions++;
+        end
+    drain_records();
+    check_count_steps(previous, regions, 0, 0, 0, noconv, noconv != 0 ? STATUS_NOCONV : 4'd0, "four seeds of a beat");
+    $display("four seeds of a beat: %0d regions", regions);
+endtask
+
+// A seed that ties for the 16th place loses it to the one with the lower cell index, which leaves the loser's
+// cluster without a record. The seed in the beat of four is at each place within its beat and in each lane, and
+// its rival is a lone seed behind it or ahead of it. The tied energy has its low bits set, so that a key kept
+// short of a bit loses the tie.
+task automatic run_last_place_ties(input int table_index);
+    int          start;
+    int          regions;
+    int          noconv;
+    logic [31:0] previous[6];
+    read_counts();
+    previous = counts;
+    start = cycle + 8;
+    regions = 0;
+    noconv = 0;
+    for (int ahead = 0; ahead < 2; ahead++)
+        for (int place = 0; place < 4; place++)
+            for (int lane = 0; lane < 4; lane++) begin
+                int above;
+                int below;
+                model_background();
+                for (int j = 0; j < 15 - place; j++)
+                    model_set_cell(2 * (j / 11), 3 * (j % 11), 2'($urandom), 3000 - 50 * j);
+                above = 0;
+                below = 0;
+                for (int other = 0; other < 4; other++) begin
+                    if (other == lane) begin
+                        model_set_cell(4, 8 + other, 2'($urandom), TIED_ENERGY);
+                    end else if (above < place) begin
+                        model_set_cell(4, 8 + other, 2'($urandom), 2000 - 50 * above);
+                        above++;
+                    end else begin
+                        model_set_cell(4, 8 + other, 2'($urandom), 1100 - 50 * below);
+                        below++;
+                    end
+                end
+                if (ahead != 0)
+                    model_set_cell(2, 30, 2'($urandom), TIED_ENERGY);
+                else
+                    model_set_cell(eta_rows - 1, 20, 2'($urandom), TIED_ENERGY);
+                send_model_region(table_index, 2'd0, start + regions * REGION_INTERVAL);
+                noconv += int'(!model_converged);
+                regions++;
+            end
+    drain_records();
+    check_count_steps(previous, regions, 0, 0, 0, noconv, noconv != 0 ? STATUS_NOCONV : 4'd0, "ties for the last place");
+    $display("ties for the last place: %0d regions", regions);
 endtask
 
 // Label 0 runs from a seed along a path of growth cells into a ring around cell X, a seed of rank 1, and
@@ -1709,8 +2169,7 @@ task automatic test_apb_reset();
         logic [255:0] value;
         read_table_word(region_table[r5_region], r5_word, value);
         if (value !== table_shadow[region_table[r5_region]][r5_word]) begin
-            fail($sformatf({"table %0d word %0d was written by a command that an APB reset abandoned: ",
-                            "reads %064h, expected %064h"},
+            fail($sformatf("table %0d word %0d was written by a command that an APB reset abandoned: reads %064h, expected %064h",
                            region_table[r5_region], r5_word, value, table_shadow[region_table[r5_region]][r5_word]));
             write_table_word(region_table[r5_region], r5_word, table_shadow[region_table[r5_region]][r5_word]);
         end
@@ -2064,6 +2523,7 @@ initial begin
         test_name = "workload";
     case (test_name)
         "workload":      test_workload();
+        "typical":       test_typical();
         "clusters":      test_clusters();
         "stream_errors": test_stream_errors();
         "core_reset":    test_core_reset();
@@ -2077,8 +2537,13 @@ initial begin
     apb_check_on = 1'b0;
     foreach (expect_queue[i])
         fail($sformatf("record for cycle %0d never came", expect_queue[i].cyc));
+    foreach (gate_frames[i])
+        fail($sformatf("clock gate check of the region from cycle %0d never finished", gate_frames[i].start));
     $display("run %s: %0d records seen, %0d APB accesses, %0d clk cycles, %0.1f us simulated, %0d errors",
              test_name, records_seen, apb_accesses, cycle, $realtime / 1000.0, errors);
+    $display("run %s: %0d macro accesses and %0d table commands checked, tile clocks %s", test_name,
+             memory_accesses, table_commands_seen,
+             gate_probes ? $sformatf("checked in %0d regions", gate_regions_checked) : "not probed in this build");
     if (errors != 0) begin
         $display("BENCH FAIL %s: %0d errors", test_name, errors);
         $error("clu_tb: %0d errors", errors);

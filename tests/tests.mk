@@ -3,7 +3,7 @@ TCLSH ?= tclsh
 VERILATOR ?= verilator
 CASES_CHECK := build/model/cases_check
 
-.PHONY: test-model test-cases test-array test-array-eco test-array-sim
+.PHONY: test-model test-cases test-array test-array-eco test-array-sim test-clocks test-clocks-eco
 
 test-model:
 	$(TCLSH) tests/model/model_test.tcl
@@ -13,7 +13,7 @@ test-cases:
 	rm -rf $(CASES_CHECK)
 	$(TCLSH) model/gen_cases.tcl -out $(CASES_CHECK) > /dev/null
 	for case in $$(ls $(CASES_CHECK)); do diff -r tests/cases/$$case $(CASES_CHECK)/$$case || exit 1; done
-	$(TCLSH) model/clu_model.tcl tests/cases/workload tests/cases/clusters tests/cases/stream_errors
+	$(TCLSH) model/clu_model.tcl tests/cases/workload tests/cases/typical tests/cases/clusters tests/cases/stream_errors
 
 test-array:
 	VERILATOR=$(VERILATOR) TCLSH=$(TCLSH) tests/array/run.sh
@@ -25,3 +25,11 @@ test-array-eco: build/eco/design.json
 test-array-sim:
 	$(if $(SIM),,$(error SIM is not defined, include tools/tools.mk first))
 	ARRAY_SIM="$(SIM) $(SIM_FLAGS)" TCLSH=$(TCLSH) tests/array/run.sh -sim
+
+# The top-level bench with probes in the tile clock gates. The sign-off bench cannot hold them, because binding
+# into the design counts as reaching inside it, so they run here on the RTL of each revision.
+test-clocks:
+	VERILATOR=$(VERILATOR) tests/clocks/run.sh
+
+test-clocks-eco: build/eco/design.json
+	VERILATOR=$(VERILATOR) tests/clocks/run.sh -rtl build/eco/rtl

@@ -23,4 +23,20 @@ module fakeram7_128x64 (
         end
     end
 
+`ifdef CLU_TB_PROBES
+    // Every access goes to the top-level testbench, which checks it against the block's schedule. Other
+    // testbenches leave the define out.
+    integer probe;
+
+    initial begin
+        probe = clu_tb_probes::memory_index($sformatf("%m"));
+    end
+
+    always @(posedge clk) begin
+        if (ce_in !== 1'b0) begin
+            clu_tb_probes::note_access(probe, ce_in, we_in, addr_in, ^addr_in === 1'bx);
+        end
+    end
+`endif
+
 endmodule
