@@ -220,6 +220,7 @@ signoff-first:
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) reset-xcheck XCHECK_NETLIST=$(FINAL)/clu.v || status=1; \
 	$(MAKE) equiv-final || status=1; \
+	$(MAKE) test-clocks || status=1; \
 	exit $$status
 
 signoff-second:
@@ -229,4 +230,5 @@ signoff-second:
 	$(MAKE) scan-shift FINAL_NETLIST=$(ECO_FINAL)/clu.v SCAN_OUT=$(ECO)/scan_shift || status=1; \
 	RTL_DIR=$(ECO_RTL) $(MAKE) reset-xcheck XCHECK_NETLIST=$(ECO_FINAL)/clu.v XCHECK_OUT=$(ECO)/reset_xcheck || status=1; \
 	$(MAKE) equiv-eco || status=1; \
+	$(MAKE) test-clocks-eco || status=1; \
 	exit $$status

@@ -1,10 +1,12 @@
 The late change on the routed database
 ======================================
 
-Run of 2026-12-20, ``make eco eco_gds`` at 8 threads on the routed, filled database of the first revision
-(commit 56876ee's layout, rebuilt by make), then ``signoff run signoff/clu_eco.toml -j 8 --record``. The
-patch and the script are those of commit cda1869. The script was later moved behind the tool layer's
-incremental step and run again at 3 and at 8 threads: each wrote a DEF of the same SHA-256.
+Runs of 2026-12-20. ``make eco eco_gds`` at 8 threads on the routed, filled database of the first revision
+(final DEF of SHA-256 5934860749e5..., rebuilt by make), with the patch and the script of commit ffc6ce5,
+wrote a DEF of SHA-256 c7c4c4b7756b...; a clean clone made the same two DEFs. The first script (commit
+cda1869, signed off at 06:21) put the new registers on the clock leaf of the nearest chain register. The
+present one puts each beside the logic that it belongs to, which gave back the first revision's hold
+margin (section Hold margin). The power of both revisions is compared in section Power.
 
 What the script did
 -------------------
@@ -18,11 +20,11 @@ copied for the tile gates, so that the cells still see the plain strobe.
 ::
 
     Gate enables: 65 cells reached by the strobe, 24 changed in place, 41 copied
-    Register u_sequencer.quiet_iteration[0] before u_sequencer.front_cycle_q[6]$_SDFFE_PP0P_, 0.9 um apart
-    Register u_summer.ctx_iteration[0] before u_noise_bank.write_data_q[111]$_DFFE_PP_, 30.6 um apart
-    Register u_summer.rec_iteration[0] before u_summer.ctx_region[0]$_DFFE_PP_, 10.1 um apart
+    Register u_sequencer.quiet_iteration[0] before u_sequencer.front_cycle_q[0]$_SDFFE_PP0P_, leaf clknet_leaf_6_clk_trunk_23605
+    Register u_summer.ctx_iteration[0] before u_summer.ctx_converged$_DFFE_PP_, leaf clknet_leaf_62_clk_trunk_23605
+    Register u_summer.rec_iteration[0] before u_summer.rec_valid$_SDFF_PP0_, leaf clknet_leaf_97_clk_trunk_23605
     Late change: 114 cells added
-    Change placed and routed: overflow 0.0 edges 0 violations 0 setup 76.41 hold 5.90 tns 0.0
+    Change placed and routed: overflow 0.0 edges 0 violations 0 setup 76.07 hold 8.21 tns 0.0
 
 .. list-table::
    :header-rows: 1
@@ -57,98 +59,132 @@ copied for the tile gates, so that the cells still see the plain strobe.
 The new cells (green) lie in the array and the sequencer and summer beside it, with the ID change in the
 register block. No buffer was added by repair: placed cells went from 55,370 to 55,478. The cells of the first revision
 were held in place. The incremental step removed fillers where the new cells went and routed the new and changed nets (225 in
-sign-off's count), with no router violation. The 15 registers took the clock leaves of the chain registers
-they stand in front of. Chain 4 took ten of them and chain 10 five, to 491 and 486 registers.
+sign-off's count), with no router violation.
 
-The context registers landed 30 um from the nearest chain register: they start at the centre of what they
-connect to, between the sequencer and the summer, and the nearest free sites there lie beside the noise
-tables' write-data root. Their clock leaf is that root's, and their paths have slack.
+Hold margin
+-----------
 
-Sign-off
---------
+The first script stood each new register in front of the nearest chain register on the core clock. The
+context registers start at the centre of what they connect to, between the sequencer and the summer, and
+the nearest chain register there was ``u_noise_bank.write_data_q[111]``, 30.6 um away on the noise tables'
+write-data root leaf. That leaf has ten sinks, and five more raised its latency by about 3 ps, so the scan
+path from ``write_data_q[255]`` into ``write_data_q[80]`` fell to +5.3 ps at FF, the least hold of the
+block.
 
-The first whole run (05:15) failed one check, ``exceptions``, which reported six of the crossing
-exceptions in ``constraints/clu_func.sdc`` as matching no path. The constraints file had been edited while
-that run was going (a trial of the hand-off views, since undone), so the run read two versions of it. The
-check alone on the same layout then passed (``--only exceptions``, 26 exceptions, 324 endpoints), and a
-second whole run with ``--record`` (06:21, inputs of the same SHA-256 as the first) gave:
-
-::
-
-    PASS  equiv        6 of 6 items passed, 370 s
-    PASS  frozen       7 of 7 items passed, 446 s
-    PASS  slack        36 of 36 items passed, 683 s
-    PASS  lvs          7 of 7 items passed, 720 s
-    PASS  rtl          7 of 7 items passed, 956 s
-    PASS  bench        11 of 11 items passed, 982 s
-    PASS  power        4 of 4 items passed, 1832 s
-    PASS  gatesim      14 of 14 items passed, 1873 s
-    PASS  ir           2 of 2 items passed, 2162 s
-    PASS  drc          3 of 3 items passed, 2415 s
-    PASS  mutants      2 of 2 items passed, 2525 s
-    PASS  goals        4 of 4 items passed, 0 s
-    SIGNOFF PASS clu_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-
-The [frozen] figures were 114 cells added, 6 removed, none resized or moved, and 225 nets rerouted, so the
-``late_change_cells`` goal (cells added and moved, at most 300) read 114.
-
-The [frozen] check holds the ports, the clock tree, the placement of every first-revision cell, the pins,
-their order and the outline to the first revision's final DEF. Its exceptions are the six removed cells and
-the 15 new registers, which the clock tree check sees as new sinks.
-
-Before and after
-----------------
+Each new register now joins a register of the first revision that its own logic sits beside, and takes
+that register's site area, clock leaf, scan enable and place in the chain:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (sign-off)
-     - First revision (03:50, 56876ee)
-     - Second revision
-   * - setup, func, SS (ps)
+   * - New registers
+     - Beside
+     - Leaf (sinks before)
+   * - ``u_sequencer.quiet_iteration[4:0]``
+     - the cycle counter bit of the same number
+     - ``clknet_leaf_6`` (27), bit 4 on ``clknet_leaf_59``
+   * - ``u_summer.ctx_iteration[4:0]``
+     - ``u_summer.ctx_converged``, the converged bit of the same context
+     - ``clknet_leaf_62`` (37)
+   * - ``u_summer.rec_iteration[4:0]``
+     - ``u_summer.rec_valid``
+     - ``clknet_leaf_97`` (40)
+
+``signoff run signoff/clu_eco.toml --only slack,frozen,goals`` (10:17) and the targets check on the new
+layout gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First revision
+     - Second, first script (06:21)
+     - Second, present script
+   * - hold at FF (ps)
+     - +8.4
+     - +5.3 (``write_data_q[255]`` to ``[80]``)
+     - +8.4 (``cmd_rdata[213]`` to ``[133]``, as in the first revision)
+   * - setup at SS (ps)
      - +86.3
      - +85.5
-   * - hold, func and scan_shift, FF (ps)
-     - +8.4
-     - +5.3
-   * - placed cells
-     - 55,370
-     - 55,478
-   * - cell area (um2)
-     - 7,614
-     - 7,628
-   * - utilization
-     - 51.98%
-     - 52.02%
-   * - registers in synthesis
-     - 7,301
-     - 7,316
-   * - wire length (um)
-     - 529,716
-     - 532,395
-   * - power on the workload, TT (mW)
-     - 57.95
-     - 57.95
-   * - static IR drop, worst rail
-     - 2.23%
-     - 2.23%
-   * - clock latency, skew (ps)
-     - 204, 16
-     - 204, 16
-   * - mutants caught
-     - 29 of 30
-     - 28 of 30
+     - +85.1
+   * - clock insertion at SS and FF (ps)
+     - 232, 155
+     - 239, 162
+     - 232, 155
+   * - skew at SS and FF (ps)
+     - 25, 23
+     - 26, 24
+     - 25, 23
+   * - longest scan chain
+     - 481
+     - 491
+     - 486
+   * - nets routed again
+     -
+     - 225
+     - 209
+   * - window strobe to the tile gates, least slack at SS (ps)
+     - 490
+     - 468
+     - 496
 
-The worst hold path moved: the five context registers joined the clock leaf of the noise tables'
-write-data root, whose latency rose by about 3 ps, so the scan path from ``write_data_q[255]`` into
-``write_data_q[80]`` on that leaf now has 5.3 ps. It meets the margin-free sign-off check, though it is
-the least margin of the block.
+The least hold margin of the second revision is now the first revision's, on the same path.
 
-The sign-off power figure did not move. The change saves clock edges in the array only, in window cycles
-after convergence, and the power figure is dominated by the ten SRAMs (49.2 mW). The array test counts the
-window cycles in which the second revision holds every tile clock: 57 of 160, 142 of 180 and 128 of 280 in
-its three cases, so the array's registers see 36 to 79% fewer window edges there. No figure of the saving
-in mW was made.
+Power
+-----
+
+The sign-off power of the workload run was 57.9457 mW for the first revision and 57.9546 mW for the
+second, although the change exists to stop the array's clocks after convergence. We read the activity and
+``power/instances.tsv`` of the first revision's whole run (10:04, the figures of the record) and found two
+causes.
+
+* The figure averaged the whole run, 54.2 us, of which the first 48.3 us load the eight noise tables over
+  APB while the array is idle. Every tile clock pulsed in 2.8% of the ``clk`` cycles, and the array's clock
+  power (the 24 tile gates, their 24 leaf buffers and the 1,536 label, class and flag registers) was
+  0.090 mW of 57.9 mW, so the most that the gates could save in that average was a share of 0.09 mW,
+  against the power of the 114 cells that the change adds.
+* Within the regions the gates do close on the routed netlist, but the workload converges late or never. By
+  the iteration field of its records, 17 of its 54 regions do not converge (the rows of grow cells longer than
+  the window), the others first change nothing at iterations 1 to 18, and the gates stay closed in 430 of
+  its 1,080 window cycles (40%).
+
+The sign-off configurations now count power from the run's first beat to its last record (``[power]
+from_ns`` and ``to_ns``, figures that the bench prints), so that the figure is that of region traffic and
+not of the table load. The typical regions of the specification (section Late change, Typical region),
+fixed before this measurement, are a bench run of their own, ``+test=typical``: 48 regions that converge at
+iterations 3 to 5, with the gates closed in 734 of 960 window cycles (76%). Both runs were measured on both
+revisions with ``signoff run CONFIG --only power -D workload=test=NAME`` (12:13 to 12:36), and the array's
+share was summed by ``scripts/array_power.py`` from the netlist and each run's instances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, region traffic only
+     - Tile clock pulses (share of ``clk``)
+     - Array clock power (mW)
+     - Block power (mW)
+   * - workload, first revision
+     - 26.7%
+     - 0.656
+     - 60.019
+   * - workload, second revision
+     - 18.5%
+     - 0.474 (-28%)
+     - 59.863 (-0.156)
+   * - typical, first revision
+     - 26.8%
+     - 0.650
+     - 59.676
+   * - typical, second revision
+     - 11.0%
+     - 0.292 (-55%)
+     - 59.344 (-0.332)
+
+The change takes 0.18 mW off the array's clocks in the workload and 0.36 mW in typical regions, about the
+whole saving of the block. The ten SRAMs take 49.2 mW of every figure, so the block's power falls by 0.3%
+and 0.6%. The snapshot gates and registers are untouched by the change (0.049 and 0.043 mW in both
+revisions).
 
 
 Not run or open

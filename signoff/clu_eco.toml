@@ -2,6 +2,10 @@ include = "signoff/clu.limits.toml"
 design = "build/eco/design.json"
 patience = 3
 
+# The power workload; -D workload=test=typical measures the typical regions instead.
+[vars]
+workload = "test=workload"
+
 [files]
 synth = "build/eco/synth/clu.v"
 def = "build/eco/final/clu.def"
@@ -35,7 +39,10 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # POWER
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "$workload"
+# Region traffic only: the run loads all eight noise tables over APB first, which takes nine tenths of it.
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
 
 # SCAN AND TEST-MODE PORT BUDGETS
 # The specification gives no budget for the scan ports or for the streams in shift. The tester takes 45% of
