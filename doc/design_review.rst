@@ -10,7 +10,7 @@ specification. Rows D1 and D2 are places where this project departs from the pla
 come from a second reading of the plan against the requirements, in which nothing was run; each was then
 tried on this design with the test or check that it names. A row stays
 open until the test or run that covers it exists in the project and passes. The status column gives what
-has passed and where, as of the sign-off runs of 2026-12-20.
+has passed and where, as of the release runs of both revisions on 2026-12-20.
 
 Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test is ``tests/array``
 (``make test-array``), and run records are in ``runs/``.
@@ -34,7 +34,7 @@ Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test
        it.
      - ``+test=clusters`` (two regions 96 cycles apart with different seeds and convergence, every field)
        on the RTL and both revisions' netlists, and ``+test=workload``
-     - passes on the RTL (bench); open on the netlists until gatesim passes
+     - passes on the RTL and on the synthesized and routed netlists of both revisions' release runs (bench and gatesim, ``runs/release.rst``)
    * - R2
      - After the late change a region that converges at iteration 3 closes the array's gates until the
        next load, so the snapshot gets no clock edge and the summer uses the last region's labels.
@@ -65,7 +65,7 @@ Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test
        ends a waiting access with ``pslverr`` while it is 0 and drops the request.
      - ``+test=core_reset`` (pulses of 1 to 12 ``clk`` cycles at phases across a ``pclk`` period during a
        waiting read and a waiting write, then an access right after the reset)
-     - passes on the RTL (bench)
+     - passes on the RTL and the netlists, both revisions' release runs (bench and gatesim, ``runs/release.rst``)
    * - R5
      - ``presetn`` pulses while a table command waits for its table. The bridge starts an ID read, then the
        core carries out the old command and acknowledges, so the ID read returns the wrong data.
@@ -74,7 +74,7 @@ Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test
        the bridge starts nothing until it holds real samples of ready high and acknowledge low.
      - ``+test=apb_reset`` (a table command during its table's ingest, a one-cycle ``presetn`` pulse, then
        an ID read and a ``NEIGHBOR_MODE`` write and read)
-     - passes on the RTL (bench)
+     - passes on the RTL and the netlists, both revisions' release runs (bench and gatesim, ``runs/release.rst``)
    * - R6
      - A first beat for region 5 comes at beat 30 of region 2 with no gap. Region 5 is dropped, and region
        2 takes its beats as its own cells.
@@ -83,7 +83,7 @@ Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test
        region's beats are tracked, and stray beats have their own counter.
      - ``+test=stream_errors`` (no records for either region, aborted and dropped one higher each, stray
        unchanged)
-     - passes on the RTL (bench)
+     - passes on the RTL and the netlists, both revisions' release runs (bench and gatesim, ``runs/release.rst``)
    * - R7
      - Row count and die were set from pre-tree figures. Scan hold, SRAM hold, the tree and repair add
        2,800 to 4,200 cells (8 to 24% of area), and a 219 x 169 um die would reach 53 to 58%.
@@ -108,13 +108,13 @@ Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test
      - minor
      - The bridge starts on ``psel`` at either level of ``penable``.
      - ``+test=apb_reset`` (an access in the first ``pclk`` cycle after ``presetn`` rises)
-     - passes on the RTL (bench)
+     - passes on the RTL and the netlists, both revisions' release runs (bench and gatesim, ``runs/release.rst``)
    * - R10
      - Below 8 rows, a source that sends 64 beats a region raises stray-beat errors.
      - minor
      - A region is 8 x ``ETA_ROWS`` beats, as the specification states.
      - ``+test=workload`` at the chosen ``ETA_ROWS`` (every error count stays 0)
-     - passes on the RTL at six rows (bench)
+     - passes on the RTL and the netlists at six rows, both revisions' release runs (bench and gatesim, ``runs/release.rst``)
    * - D1
      - The plan also holds the ready level low while the core holds an access it has not acknowledged. A
        table command that waits for the classifier would then always end with ``pslverr``.
@@ -122,14 +122,15 @@ Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test
      - Ready is 0 only from a core reset until the core has seen the request low.
      - ``+test=contention`` (table commands during their table's ingest end without ``pslverr``) and
        ``+test=core_reset``
-     - passes on the RTL (bench)
+     - passes on the RTL and the netlists, both revisions' release runs (bench and gatesim, ``runs/release.rst``)
    * - D2
      - The plan gives the record time only as about 180 cycles, so neither the record cycle nor the latency
        can be checked exactly.
      - minor
      - Record j leaves in cycle B + 104 + j, a latency of B + 103 + n cycles for n records.
      - ``+test=workload`` (latency and region interval) and ``+test=clusters`` (the cycle of every record)
-     - passes on the RTL (bench): latency 160 cycles, interval 96
+     - passes on the RTL and the netlists, both revisions' release runs (bench and gatesim, ``runs/release.rst``): latency 167 cycles with
+       regions of 16 records, interval 96
    * - S1
      - The plan's ready level also falls while the core holds an access it has not acknowledged: for up to
        64 cycles when a table command waits for the classifier, and for a cycle or two on every register
@@ -140,7 +141,8 @@ Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test
      - ``+test=contention`` (a table write that waits through its table's ingest, and table reads at 16
        offsets across a ``pclk`` period, end without ``pslverr``); every register access of every run fails
        the run if it ends with ``pslverr``
-     - passes on the RTL (bench); already handled by the fix of D1
+     - passes on the RTL and the netlists, both revisions' release runs (bench and gatesim, ``runs/release.rst``); already handled by
+       the fix of D1
    * - S2
      - A region whose first iteration without a change is the 20th. If the region context copied the converged
        bit at the edge at which the all-clear register takes the 20th iteration's flags, the record would
@@ -166,7 +168,7 @@ Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test
      - ``make check-targets``, item ``gate enables`` (slack from the window strobe's register to each tile
        gate's enable, propagated clocks, routed parasitics)
      - passes on the routed base: worst slack 490 ps, the all-clear register 23 um from the strobe's
-       (``runs/signoff.rst``); on the second revision the path through the new gate has 468 ps, and its
+       (``runs/signoff.rst``); on the second revision the path through the new gate has 496 ps, and its
        sign-off slack passes (``runs/eco.rst``)
    * - S4
      - After an APB reset the bridge's copy of the ready level reads 0 from its reset value. One rule of the
@@ -177,7 +179,7 @@ Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test
        From then on a 0 means core reset and refuses the access.
      - ``+test=apb_reset`` (a read in the first ``pclk`` cycle after APB resets of several lengths is
        served without ``pslverr``) and ``+test=core_reset`` (accesses during a core reset are refused)
-     - passes on the RTL (bench)
+     - passes on the RTL and the netlists, both revisions' release runs (bench and gatesim, ``runs/release.rst``)
    * - S5
      - The plan leaves the reset value of the core's request synchronizer open. Reset to 0, a short core
        reset makes the core see the request low and raise ready; the request still held by the bridge is
@@ -187,4 +189,4 @@ Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test
      - The core's request synchronizer resets to request high, so only a real low sample raises ready.
      - ``+test=core_reset`` (table write commands meet core resets of 1 to 12 cycles at 9 phases each; every
        one ends with ``pslverr``, and a region that reads table 0, word 0, is classified as before)
-     - passes on the RTL (bench)
+     - passes on the RTL and the netlists, both revisions' release runs (bench and gatesim, ``runs/release.rst``)

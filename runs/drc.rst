@@ -1,0 +1,90 @@
+A wider DRC sample
+==================
+
+Sign-off DRC runs the kit's deck on a sample of the die, 87 of its 432 windows (24 by 18, about 9.6 by
+9.9 um each), drawn from the run's seed. Every whole run draws the same ones, so we ran the check alone
+with four further seeds on each revision's final GDS, on 2026-12-20 between 10:23 and 13:00, at 3 or 4
+threads each:
+
+::
+
+    signoff run signoff/clu.toml --only drc --seed N -j 3 --out build/signoff/drc_clu_seedN
+    signoff run signoff/clu_eco.toml --only drc --seed N -j 3 --out build/signoff/drc_clu_eco_seedN
+
+The GDS files were those of the final DEFs of SHA-256 5934860749e5... (first revision) and c7c4c4b7756b...
+(second revision, commit ffc6ce5). ``scripts/drc_windows.py`` names each window that a run checked by the
+tile of the die that holds its centre, and counts the tiles over the runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Seed
+     - Result
+     - Markers of the stock rules (not judged)
+     - Windows new to the runs above
+     - Die covered so far
+   * - first
+     - default (whole run of 10:04)
+     - PASS, 0 violations
+     - 46,377
+     - 87
+     - 20.1%
+   * - first
+     - 2
+     - PASS, 0 violations
+     - 43,717
+     - 36
+     - 28.5%
+   * - first
+     - 3
+     - PASS, 0 violations
+     - 47,622
+     - 35
+     - 36.6%
+   * - first
+     - 4
+     - PASS, 0 violations
+     - 44,338
+     - 13
+     - 39.6%
+   * - first
+     - 5
+     - PASS, 0 violations
+     - 44,795
+     - 15
+     - 43.1%
+   * - second
+     - 2
+     - PASS, 0 violations
+     - 43,970
+     - 87
+     - 20.1%
+   * - second
+     - 3
+     - PASS, 0 violations
+     - 47,808
+     - 46
+     - 30.8%
+   * - second
+     - 4
+     - PASS, 0 violations
+     - 44,488
+     - 22
+     - 35.9%
+   * - second
+     - 5
+     - PASS, 0 violations
+     - 44,937
+     - 22
+     - 41.0%
+
+With the default draw, which the second revision's whole runs also check (9 windows not in its four
+seeds), each revision has now been checked on 186 of the 432 windows (43.1%). No run found a marker outside
+the rules that stock blocks break, so no new marker came of the wider sample. The same seed drew the same
+windows on both revisions but one. An even draw would have added about 55 and 53 new windows at the first
+revision's seeds 4 and 5, where 13 and 15 came, so the draw favours some windows over others.
+
+Not run: the deck on the whole die, and on the windows that no seed drew (246 of 432). The SRAMs are
+black boxes in every window, as in the whole runs. The window count was seen to fail once, on a run folder
+with no window GDS (``error: no window GDS in build/signoff/eco_slack/drc``).
