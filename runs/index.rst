@@ -155,3 +155,51 @@ the diagnosis and the fix.
      - 7,614, 7,628
      - 55,370, 55,478
      - ``release.rst``
+   * - 2026-12-20 10:04 whole sign-off of the first revision, rebuilt on a new build machine
+     - 64758e6 (working tree)
+     - 6
+     - SIGNOFF PASS, with the testbench then being changed
+     - +86.3
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 7,614
+     - 55,370
+     - ``eco.rst`` (power diagnosis)
+   * - 2026-12-20 10:17 second revision, new registers beside their own logic (slack, frozen)
+     - ffc6ce5
+     - 6
+     - routed, slack and frozen pass
+     - +85.1
+     - 0
+     - +8.4
+     - 0
+     - 
+     - 7,628
+     - 55,478
+     - ``eco.rst``
+   * - 2026-12-20 10:23 to 13:00 DRC on four further seeds of each revision
+     - ffc6ce5
+     - 6
+     - drc pass, 186 of 432 windows
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``drc.rst``
+   * - 2026-12-20 12:13 power on region traffic, workload and typical regions, both revisions
+     - d18c537 (working tree)
+     - 6
+     - power pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``eco.rst``

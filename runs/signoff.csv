@@ -1,6 +1,8 @@
 name,figure,value
-clu,bench_latency_cycles,160
+clu,bench_latency_cycles,167
 clu,bench_region_interval_cycles,96
+clu,bench_traffic_end_ns,54463.5
+clu,bench_traffic_start_ns,48283.6
 clu,cell_area_um2,7614.36
 clu,core_area_um2,40287.1
 clu,die_area_um2,41166.3
@@ -9,24 +11,26 @@ clu,exceptions,26
 clu,hold_slack_ns,0.008358
 clu,max_delays_ns,1.176
 clu,period_ns,1.176
-clu,power_mw,57.9457
+clu,power_mw,60.019
 clu,setup_slack_ns,0.08625
 clu,synth_cells,50021
 clu,timed_endpoints,34078
 clu,wire_length_um,529716
-clu_eco,bench_latency_cycles,160
+clu_eco,bench_latency_cycles,167
 clu_eco,bench_region_interval_cycles,96
+clu_eco,bench_traffic_end_ns,54463.5
+clu_eco,bench_traffic_start_ns,48283.6
 clu_eco,cell_area_um2,7628.29
 clu_eco,core_area_um2,40287.1
 clu_eco,die_area_um2,41166.3
 clu_eco,excepted_endpoints,324
 clu_eco,exceptions,26
-clu_eco,hold_slack_ns,0.005343
+clu_eco,hold_slack_ns,0.008358
 clu_eco,late_change_cells,114
 clu_eco,max_delays_ns,1.176
 clu_eco,period_ns,1.176
-clu_eco,power_mw,57.9546
-clu_eco,setup_slack_ns,0.085502
+clu_eco,power_mw,59.863
+clu_eco,setup_slack_ns,0.085053
 clu_eco,synth_cells,49940
 clu_eco,timed_endpoints,34148
-clu_eco,wire_length_um,532395
+clu_eco,wire_length_um,532170
