@@ -10,10 +10,9 @@ They differ in the record's iteration field and the ID register.
 
 Each revision is handed over in a folder of its own, ``build/clu/views`` and ``build/eco/views``, which
 ``make views`` fills: the abstract, Liberty timing models at SS and FF, the constraints, the netlist, the
-parasitics and the GDS. The first revision passed sign-off in the run of 2026-12-20 03:50 (commit 56876ee)
-and the second in the run of 06:21 (commit cda1869). The clean build started at 07:14 made both layouts
-again from the committed files, with DEFs of the same SHA-256. Every figure below names the run that made
-it, and the records of those runs are in ``runs/``. Pin and macro positions are those of the final DEFs.
+parasitics and the GDS. Both revisions are signed off in release 1.0, whose runs rebuilt both layouts from
+a fresh clone with DEFs of the recorded SHA-256 (``runs/release.rst``). Every figure below names the run
+that made it, and the records of those runs are in ``runs/``. Pin and macro positions are those of the final DEFs.
 
 
 Outline and pins
@@ -30,8 +29,7 @@ Outline and pins
    * - core
      - 228.852 by 176.04 um, 1.08 um inside the die on every side
    * - utilization
-     - 51.98% in the first revision (sign-off run of 2026-12-20 03:50) and 52.02% in the second (sign-off
-       run of 06:21)
+     - 51.98% in the first revision and 52.02% in the second (release runs)
    * - macros
      - eight ``fakeram7_64x256`` in two rows along the north and south edges of the west 170 um, and two
        ``fakeram7_128x64`` east of them (see SRAM views and layout)
@@ -140,8 +138,8 @@ with vias along the strap's length. The block's drop was measured with the M8 st
 strap fed only at its ends, or not at all, does not give the measured figures.
 
 The specification limits the static drop to 3% of the supply on each rail (21 mV at 0.7 V), with every
-SRAM modeled at 2.5 mW when active (section Power grid). Sign-off measured the block's own drop on the
-workload at TT:
+SRAM modeled at 2.5 mW when active (section Power grid). Sign-off measured the block's own drop at TT, at
+the power of the workload's region traffic:
 
 .. list-table::
    :header-rows: 1
@@ -152,18 +150,17 @@ workload at TT:
      - Power
      - Run
    * - first
-     - 13.6 mV (1.94%) on VDD, 15.6 mV (2.23%) on VSS, worst at ``u_energy_store.g_memory[0]``
-     - 57.95 mW
-     - sign-off, 2026-12-20 03:02
+     - 13.7 mV (1.95%) on VDD, 15.7 mV (2.24%) on VSS, worst at ``u_energy_store.g_memory[0]``
+     - 60.02 mW
+     - release run
    * - second
-     - 2.23% on the worse rail
-     - 57.95 mW
-     - sign-off, 2026-12-20 06:21
+     - 13.7 mV (1.95%) on VDD, 15.7 mV (2.24%) on VSS, at the same place
+     - 59.86 mW
+     - release run
 
 The drop in the chip's grid, from its supply to the block's M8 straps, adds to the block's own. The chip's
-grid may therefore take at most 0.77% of the supply (5.4 mV) on either rail, at every point of every strap,
-while the block draws about 83 mA (57.95 mW at 0.7 V). The first revision leaves 1.06% (7.4 mV) on VDD,
-but the second revision's drop was recorded only for its worse rail, so the 0.77% holds for both rails.
+grid may therefore take at most 0.76% of the supply (5.3 mV) on VSS and 1.05% (7.3 mV) on VDD, at every
+point of every strap, while the block draws about 86 mA (60.0 mW at 0.7 V).
 
 
 Clock
@@ -185,15 +182,15 @@ Clocking). The second revision keeps that tree and hangs its 15 new registers on
    * - insertion at SS, latest sink (ps)
      - at most 350
      - 232
-     - 239
+     - 232
    * - insertion at FF, latest sink (ps)
      - at most 350
      - 155
-     - 162
+     - 155
    * - skew over the ``clk`` sinks at SS and FF (ps)
      - at most 80
      - 25 and 23 over 7,225 sinks
-     - 26 and 24 over 7,240 sinks
+     - 25 and 23 over 7,240 sinks
    * - mean latency and skew at SS, sign-off (ps)
      -
      - 204 and 16
@@ -203,12 +200,10 @@ Clocking). The second revision keeps that tree and hangs its 15 new registers on
      - within 6
      - within 6
 
-The insertion and skew rows are the targets check, on the layout of 2026-12-20 02:17 for the first
-revision and on that of 06:21 for the second. They take the latest arrival of the rising edge at each sink
-with the constraints' derates. The sign-off rows are from the runs of 03:02 and 03:50, on one layout, for
-the first revision and of 06:21 for the second. The mean latency at FF of the final layouts was not
-recorded. All of these hold with ``clk`` driven as the constraints drive every input, by a
-``BUFx4_ASAP7_75t_R``, and a slower edge at the pin adds to them.
+The insertion and skew rows are the targets check of the release, which takes the latest arrival of the
+rising edge at each sink with the constraints' derates. The sign-off rows are from the release runs, and
+the mean latency at FF is 135 ps in both revisions. All of these hold with ``clk`` driven as the
+constraints drive every input, by a ``BUFx4_ASAP7_75t_R``, and a slower edge at the pin adds to them.
 
 The port budgets count from the mean clock arrival at the block's registers (interface document, section
 Port timing). The top must therefore deliver the edge to ``clk`` early enough that the block's registers
@@ -218,8 +213,8 @@ and one later than the merger's shortens the setup budget of the record stream. 
 does the reverse. The router and the merger were matched to the specification's 350 ps cap.
 
 ``pclk`` enters on the south edge at x = 194.796 um and has a tree of its own. It is asynchronous to
-``clk`` in both modes, so the top does not balance the two. The targets check holds its insertion and skew
-to the same limits as those of ``clk``, but its own figures were not recorded. The APB budgets count from
+``clk`` in both modes, so the top does not balance the two. Its insertion is 108 ps at SS and 69 ps at FF,
+with 7 ps of skew over its 86 sinks, in both revisions (targets check of the release). The APB budgets count from
 the mean ``pclk`` arrival at the bridge's registers, in the same way.
 
 
@@ -271,15 +266,16 @@ clocks.
    * - 0 to 14
      - ``clk``
      - 481 each
-     - 481 each, but 491 in chain 4 and 486 in chain 10
+     - 481 each, but 485 in chain 3, 482 in chain 4, and 486 in chains 5 and 11
    * - 15
      - ``pclk``
      - 86
      - 86
 
-The lengths are the targets check's, on the layouts of 2026-12-20 02:17 and 06:21. Both clocks shift at
-100 MHz, with ``scan_en`` held at 1 for the whole shift. A load of the longest chain takes 481 cycles in the
-first revision and 491 in the second (4.91 us). In shift every clock gate is open, and the SRAMs' chip and
+The lengths are the chains of the first revision's layout and the places that the late change's script
+gives its 15 new registers (``runs/eco.rst``). Both clocks shift at 100 MHz, with ``scan_en`` held at 1 for
+the whole shift. A load of the longest chain takes 481 cycles in the first revision and 486 in the second
+(4.86 us). In shift every clock gate is open, and the SRAMs' chip and
 write enables are forced off, so the noise tables keep their contents. In functional operation ``scan_en``
 must be held at 0. The constraints tie it there, so nothing in that mode is timed with it toggling. The
 budgets of the scan ports in either mode are in the interface document, section Port timing.
@@ -287,8 +283,7 @@ budgets of the scan ports in either mode are in the interface document, section 
 Each link runs from a flop's inverted output to the next flop's scan input, so the data are inverted at
 every flop. Pattern generation must take each chain's order and polarity from the hand-off netlist. No
 test patterns are delivered. The shift simulation through every chain of the routed netlist passed for both
-revisions (``SCAN PASS: 8347 bits compared over 16 chains`` and ``8652 bits``, clean build of 2026-12-20
-07:14).
+revisions (``SCAN PASS: 8347 bits compared over 16 chains`` and ``8492 bits``, release runs).
 
 
 Revisions
@@ -320,10 +315,9 @@ Software tells the revisions apart by the ID register at 0x000. Bits 15 to 8 hol
      - 55,478
    * - setup at SS and hold at FF, worst slack
      - +86.3 ps and +8.4 ps
-     - +85.5 ps and +5.3 ps
+     - +85.1 ps and +8.4 ps
 
-Model figures are from the views runs of 2026-12-20, and the others from the sign-off runs of 03:50 and
-06:21. Everything else at the ports is the same: the 317 ports, their pins, layers, positions and order,
+Model figures are from the views runs of 2026-12-20, and the others from the release runs. Everything else at the ports is the same: the 317 ports, their pins, layers, positions and order,
 the outline, the supply pins and the port budgets. The merger must accept an iteration field of 0 from the
 first revision. Bits 127 to 105 of a record are 0 in both.
 
@@ -391,7 +385,7 @@ The typical view serves both corners, with twice the constraints' derate on the 
   FF, which the hold repair met with 35 ps of clock uncertainty at the SRAM clock pins in place of 10
 * the clock arrival at the SRAM clock pins, which are among the latest sinks, since the typical view
   gives their load
-* the power, of which 49.2 mW of 57.95 mW is in the SRAMs (sign-off run of 2026-12-20 03:02), and the
+* the power, of which 49.2 mW of 60.0 mW is in the SRAMs (release run of the first revision), and the
   static drop, whose worst point is at an energy memory
 
 With no layout, the GDS holds the two masters as empty cells, placed as in the table. DRC and LVS took the

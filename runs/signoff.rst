@@ -181,3 +181,82 @@ the targets, the item failed as it should:
 
     FAIL  gate enables      window strobe to 24 tile gates: worst slow slack 490 ps at u_label_array.g_tile_row[5].g_tile[0].u_gate.u_icg/ENA (at least 600 ps); all-clear register 23 um from the strobe's
     TARGETS FAIL (1)
+
+Mutants, 2026-12-20
+-------------------
+
+The testbench gained, for the three survivors of the first revision and the second revision's tile gate:
+a directed region in which four seeds of one beat take the last places of the sorter in all 24 energy
+orders, a check of every SRAM access against a cause that the documents give (through the macro models, so
+it runs on RTL and netlists), and the tile clock test (``tests/clocks``), which binds probes into the tile
+gates and checks every tile clock pulse on the RTL of both revisions. The sign-off bench cannot hold those
+probes, since binding into the design counts as reaching inside it.
+
+Every run passed its bars (85% of all, 70% of control). The mutants check ran with the default draw in the release runs (``runs/release.rst``), and with seeds 2
+and 3 on each revision in the working tree (``signoff run CONFIG --only bench,mutants --seed N``, 12:09 to
+13:40, commit d18c537's testbench):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision, draw
+     - Caught, all
+     - Caught, control
+     - Survivors
+   * - first, default
+     - 30 of 30
+     - 19 of 20
+     - 105
+   * - second, default
+     - 29 of 30
+     - 19 of 20
+     - 15, 106
+   * - first, seed 2
+     - 27 of 30
+     - 19 of 20
+     - 8, 27, 32, 105
+   * - second, seed 2
+     - 27 of 30
+     - 19 of 20
+     - 9, 27, 32, 107
+   * - first, seed 3
+     - 28 of 30
+     - 20 of 20
+     - 22, 28
+   * - second, seed 3
+     - 28 of 30
+     - 20 of 20
+     - 22, 28
+
+The sorter lane and the table enable of the earlier survivors are now caught. What survives, with its
+place and what it changes, by reading the RTL (none of these was proved):
+
+* 105 and 106 (default, control), ``rtl/clu_noise_bank.v`` line 53, ``step_q < 3'd4`` stuck at 1: a read
+  command whose sweep meets a classifier read of its table in step 4 or later starts again. The word read
+  back is the same, and the interface bounds a table command's time (it waits while its table is read, and
+  ends within 20 ``pclk`` cycles otherwise) rather than fixing it, so no port or register that the documents
+  define changes. The exact completion check that the testbench was to gain needs a fixed time, which the
+  interface does not give.
+* 15 (second revision, default), ``rtl/clu_clock_gate.v`` line 9, the enable of tile (2, 3) held at 1: the
+  tile's clock runs after convergence, and labels do not move then, so no output changes. The tile clock test
+  and the array test catch it (``make test-clocks-eco``, ``make test-array-eco``).
+* 8 and 9 (seed 2), ``rtl/clu_clock_gate.v`` line 9, the clock of tile (0, 0)'s snapshot gate inverted: the
+  snapshot registers take the labels half a cycle off, and the labels hold from the end of the window to the
+  next load, so they take the same values. The tile clock test counts the snapshot pulses; whether it
+  catches this mutant was not run.
+* 105 and 107 (seed 2), ``rtl/clu_label_array.v`` line 71 (90 in the second revision), ``~rst_n`` inverted
+  in the enable of tile (5, 0): the tile's clock runs in every cycle outside reset, which changes no label
+  in the first revision, as the gate only saves power there.
+* 28 (seed 3), the same line, ``~rst_n`` stuck at 0 in the enable of tile (5, 3): that tile's registers get
+  no clock during reset. Every register that the rank load and the class writes do not set before use is
+  reset elsewhere, so no output changes, but this rests on reading, not on a test.
+* 27 (seed 2), ``rtl/clu_label_cell.v`` line 77, ``~rank_write`` stuck at 1 in cell (1, 5): the cell also
+  takes the window's minimum during the rank load. That can only bring a label forward, so final labels
+  hold, but the converged bit and the iteration field can differ in a region whose last change runs through
+  that cell. No region of the bench does so; this is a gap of the tests.
+* 22 (seed 3), ``rtl/clu_label_cell.v`` line 97, the changed flag of cell (4, 0) stuck at 0: all-clear can
+  come one iteration early when that cell changes last. Again a region that ends on that cell would catch it;
+  this is a gap of the tests.
+* 32 (seed 2), ``rtl/clu_seed_sorter.v`` line 135, bit 1 of the sorter's key memory stuck at 0: two seeds
+  whose energies differ only in that bit tie and are ordered by cell index. The bench's regions have no such
+  pair in the last places; this is a gap of the tests.
