@@ -167,9 +167,9 @@ Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test
        gate, which the new gate extends, must keep 150 ps of slack at the slow corner in the base.
      - ``make check-targets``, item ``gate enables`` (slack from the window strobe's register to each tile
        gate's enable, propagated clocks, routed parasitics)
-     - passes on the routed base: worst slack 490 ps, the all-clear register 23 um from the strobe's
-       (``runs/signoff.rst``); on the second revision the path through the new gate has 496 ps, and its
-       sign-off slack passes (``runs/eco.rst``)
+     - passes on the routed base: worst slack 513 ps in the release's targets check (490 ps on the flow's
+       parasitics, ``runs/signoff.rst``), the all-clear register 23 um from the strobe's; on the second
+       revision the path through the new gate has 496 ps, and its sign-off slack passes (``runs/release.rst``)
    * - S4
      - After an APB reset the bridge's copy of the ready level reads 0 from its reset value. One rule of the
        plan then refuses an access with ``pslverr``; another makes it wait until the level has been
