@@ -203,3 +203,16 @@ the diagnosis and the fix.
      - 
      - 
      - ``eco.rst``
+   * - 2026-12-20 12:45 release 1.0, both revisions from a fresh clone, recorded and then under the release
+       bars
+     - db67277 (record 3fe54d6)
+     - 6
+     - SIGNOFF PASS, both revisions, both runs
+     - +86.3, +85.1
+     - 0
+     - +8.4, +8.4
+     - 0
+     - 0
+     - 7,614, 7,628
+     - 55,370, 55,478
+     - ``release.rst``
