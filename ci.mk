@@ -15,22 +15,23 @@ include tools/equiv.mk
 
 .PHONY: ci ci-function ci-layout ci-early check-placed equiv-placed equiv-final equiv-eco check-floorplan check-targets scan-shift reset-xcheck
 
-# Two lanes side by side: the function checks with their tests, and the layout to placement with the checks
-# of the placed design. Each step of a lane runs only when the one before has passed. The threads are
-# pinned, so that placement repeats exactly, and the two lanes fill the machine's 15 cores.
-CI_FUNCTION_THREADS ?= 6
+# Two lanes side by side: the function checks of the sign-off command, and the layout to placement with the
+# checks of the placed design, then the model, case, array and label cell tests. Each step of a lane runs
+# only when the one before has passed. The threads are pinned, so that placement repeats exactly, and the
+# two lanes fill the machine's 15 cores.
+CI_FUNCTION_THREADS ?= 7
 
 ci:
-	$(MAKE) -j 2 --output-sync=line ci-function ci-layout
+	$(MAKE) -j 2 ci-function ci-layout
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	$(MAKE) -j 1 test-model test-cases test-array test-array-eco equiv-cell
 
 ci-layout:
 	$(MAKE) place THREADS=$(CI_THREADS)
 	$(MAKE) -j 1 check-placed check-floorplan
-	$(MAKE) -j 2 --output-sync=line equiv-placed ci-early
+	$(MAKE) -j 2 equiv-placed ci-early
+	$(MAKE) -j 1 test-model test-cases test-array test-array-eco equiv-cell
 
 ci-early:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_THREADS) --early $(PLACED_DEF) --out build/signoff/early
