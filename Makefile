@@ -221,6 +221,7 @@ signoff-first:
 	$(MAKE) reset-xcheck XCHECK_NETLIST=$(FINAL)/clu.v || status=1; \
 	$(MAKE) equiv-final || status=1; \
 	$(MAKE) test-clocks || status=1; \
+	$(MAKE) test-proofs || status=1; \
 	exit $$status
 
 signoff-second:
@@ -231,4 +232,5 @@ signoff-second:
 	RTL_DIR=$(ECO_RTL) $(MAKE) reset-xcheck XCHECK_NETLIST=$(ECO_FINAL)/clu.v XCHECK_OUT=$(ECO)/reset_xcheck || status=1; \
 	$(MAKE) equiv-eco || status=1; \
 	$(MAKE) test-clocks-eco || status=1; \
+	$(MAKE) test-proofs-eco || status=1; \
 	exit $$status

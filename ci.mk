@@ -31,7 +31,7 @@ ci-layout:
 	$(MAKE) place THREADS=$(CI_THREADS)
 	$(MAKE) -j 1 check-placed check-floorplan
 	$(MAKE) -j 2 equiv-placed ci-early
-	$(MAKE) -j 1 test-model test-cases test-array test-array-eco equiv-cell
+	$(MAKE) -j 1 test-model test-cases test-proofs test-array test-array-eco test-proofs-eco equiv-cell
 
 ci-early:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_THREADS) --early $(PLACED_DEF) --out build/signoff/early

@@ -1,9 +1,11 @@
 # TESTS OF THE MODEL AND THE LABEL ARRAY
 TCLSH ?= tclsh
 VERILATOR ?= verilator
+SBY ?= sby
 CASES_CHECK := build/model/cases_check
 
-.PHONY: test-model test-cases test-array test-array-eco test-array-sim test-clocks test-clocks-eco
+.PHONY: test-model test-cases test-array test-array-eco test-array-sim test-clocks test-clocks-eco test-proofs \
+	test-proofs-eco
 
 test-model:
 	$(TCLSH) tests/model/model_test.tcl
@@ -33,3 +35,10 @@ test-clocks:
 
 test-clocks-eco: build/eco/design.json
 	VERILATOR=$(VERILATOR) tests/clocks/run.sh -rtl build/eco/rtl
+
+# Proofs of schedule facts that the tests lean on, each also run on a bad copy where it must fail.
+test-proofs:
+	SBY=$(SBY) tests/proofs/run.sh
+
+test-proofs-eco: build/eco/design.json
+	SBY=$(SBY) tests/proofs/run.sh -rtl build/eco/rtl
