@@ -1,8 +1,8 @@
 #!/bin/bash
 # Usage: tests/proofs/run.sh [-rtl DIR]
-#   proves by k-induction that the rank load and the label windows never fall in the same cycle, on the RTL in
-#   DIR (rtl by default), then runs the same proof on a copy whose windows start one cycle earlier, where it
-#   must fail: a proof that cannot fail proves nothing
+#   proves schedule facts of the sequencer and the sorter (tests/proofs/schedule.sv) on the RTL in DIR (rtl by
+#   default), each then on a copy of the RTL that breaks it, where a search from reset must find a trace: a
+#   proof that cannot fail proves nothing
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -14,68 +14,81 @@ if [ "${1:-}" = -rtl ]; then
 fi
 build=${PROOFS_BUILD:-$root/build/proofs/$(echo "$rtl_dir" | tr / _)}
 rm -rf "$build"
-mkdir -p "$build/good" "$build/bad"
+mkdir -p "$build"
 
 for file in clu_sequencer.v clu_seed_sorter.v; do
     if [ ! -f "$rtl_dir/$file" ]; then
         echo "FAIL: no $file in $rtl_dir"
         exit 1
     fi
-    cp "$rtl_dir/$file" "$build/good/$file"
-    cp "$rtl_dir/$file" "$build/bad/$file"
 done
 
-# The bad copy: the first window one cycle earlier, in the last cycle of the rank load.
-sed -i 's/^\( *localparam \[6:0\] WINDOW_FIRST = BEATS + \)12;/\111;/' "$build/bad/clu_sequencer.v"
-if cmp -s "$build/good/clu_sequencer.v" "$build/bad/clu_sequencer.v"; then
-    echo "FAIL: the first window's cycle was not found in clu_sequencer.v, so the bad copy equals the design"
-    exit 1
-fi
-
-# One proof folder for each copy. For the design, k-induction at a depth that covers the rank load's four cycles
-# and the counter's steps into it. For the bad copy, a search from reset deep enough to reach the first window,
-# so that its failure is a real trace and not an unreached induction step.
-prove() {
-    local copy=$1
-    local mode=$2
-    local depth=$3
-    cat > "$build/$copy/rank_window.sby" <<SBY
+# run NAME PROPERTY MODE DEPTH [SED]: one proof folder with the RTL, edited by SED in clu_sequencer.v if given.
+# A proof is an unbounded one (property directed reachability); a bad copy is searched from reset deep enough
+# to reach the region's snapshot, so that its failure is a real trace.
+run() {
+    local name=$1 property=$2 mode=$3 depth=$4 edit=${5:-}
+    local dir=$build/$name
+    local engine="abc pdr"
+    mkdir -p "$dir"
+    cp "$rtl_dir/clu_sequencer.v" "$rtl_dir/clu_seed_sorter.v" "$dir/"
+    if [ -n "$edit" ]; then
+        sed -i "$edit" "$dir/clu_sequencer.v"
+        if cmp -s "$rtl_dir/clu_sequencer.v" "$dir/clu_sequencer.v"; then
+            echo "error: the edit found nothing in clu_sequencer.v"
+            return
+        fi
+        engine="smtbmc yices"
+    fi
+    cat > "$dir/schedule.sby" <<SBY
 [options]
 mode $mode
 depth $depth
 
 [engines]
-smtbmc yices
+$engine
 
 [script]
 read_verilog clu_sequencer.v clu_seed_sorter.v
-read_verilog -formal rank_window.sv
-prep -top rank_window_check
+read_verilog -formal -D$property schedule.sv
+prep -top schedule_check
 
 [files]
-$build/$copy/clu_sequencer.v
-$build/$copy/clu_seed_sorter.v
-$root/tests/proofs/rank_window.sv
+$dir/clu_sequencer.v
+$dir/clu_seed_sorter.v
+$root/tests/proofs/schedule.sv
 SBY
-    (cd "$build/$copy" && timeout 600 "$sby" -f rank_window.sby > sby.log 2>&1)
+    (cd "$dir" && timeout 600 "$sby" -f schedule.sby > sby.log 2>&1)
     local status=$?
     # sby returns 0 for a proof, 2 for a counterexample; anything else is an error and no answer.
-    if [ $status -eq 0 ] && grep -q "DONE (PASS" "$build/$copy/sby.log"; then
+    if [ $status -eq 0 ] && grep -q "DONE (PASS" "$dir/sby.log"; then
         echo pass
-    elif [ $status -eq 2 ] && grep -q "DONE (FAIL" "$build/$copy/sby.log"; then
+    elif [ $status -eq 2 ] && grep -q "DONE (FAIL" "$dir/sby.log"; then
         echo fail
     else
         echo "error $status"
     fi
 }
 
-good=$(prove good prove 8)
-bad=$(prove bad bmc 90)
-echo "rank load and windows apart, design in $rtl_dir: $good ($build/good/sby.log)"
-echo "the same with windows a cycle earlier: $bad ($build/bad/sby.log)"
-if [ "$good" = pass ] && [ "$bad" = fail ]; then
-    echo "PASS rank load and windows"
-    exit 0
-fi
-echo "FAIL rank load and windows"
-exit 1
+failed=0
+check() {
+    local property=$1 what=$2 bad_what=$3 edit=$4
+    local good bad
+    good=$(run "$property" "$property" prove 20)
+    bad=$(run "${property}_bad" "$property" bmc 110 "$edit")
+    echo "$what, design in $rtl_dir: $good ($build/$property/sby.log)"
+    echo "  the same $bad_what: $bad ($build/${property}_bad/sby.log)"
+    if [ "$good" = pass ] && [ "$bad" = fail ]; then
+        echo "PASS $what"
+    else
+        echo "FAIL $what"
+        failed=$((failed + 1))
+    fi
+}
+
+check RANK_WINDOW "rank load and windows apart" "with the first window a cycle earlier" \
+    's/^\( *localparam \[6:0\] WINDOW_FIRST = BEATS + \)12;/\111;/'
+check RANK_SNAPSHOT "a rank load before every snapshot" "with the rank start after the snapshot" \
+    's/^\( *localparam \[6:0\] RANK_CYCLE = BEATS + \)7;/\140;/'
+
+[ $failed -eq 0 ]

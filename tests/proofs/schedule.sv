@@ -1,8 +1,11 @@
-// The rank load and the label windows never fall in the same cycle, once reset has acted for one cycle. Every
-// rank hit of a cell needs the rank load, so a cell that takes a rank is never also in a window, and the term
-// '~rank_write' of its take_window is redundant. The region's inputs are left free, beyond what the interface
-// allows: any start, abort and all-clear in any cycle.
-module rank_window_check (
+// Schedule facts of the sequencer and the sorter, once reset has acted for one cycle, with the region's inputs
+// left free beyond what the interface allows: any start, abort and all-clear in any cycle.
+//   RANK_WINDOW: the rank load and the label windows never fall in the same cycle. Every rank hit of a cell
+//     needs the rank load, so a cell that takes a rank is never also in a window, and the term '~rank_write'
+//     of its take_window is redundant.
+//   RANK_SNAPSHOT: every snapshot comes after a rank load since the last reset. The rank load sets every
+//     changed flag, so the all-clear that a snapshot samples never shows a flag's value from before it.
+module schedule_check (
     input wire        clk,
     input wire        rst_n,
     input wire        region_start,
@@ -61,8 +64,23 @@ module rank_window_check (
             reset_seen <= 1'b1;
     end
 
+    reg rank_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            rank_seen <= 1'b0;
+        else if (rank_load)
+            rank_seen <= 1'b1;
+    end
+
     always @* begin
-        if (reset_seen)
+        if (reset_seen) begin
+`ifdef RANK_WINDOW
             assert (!(rank_load && window_en));
+`endif
+`ifdef RANK_SNAPSHOT
+            assert (!snapshot || rank_seen);
+`endif
+        end
     end
 endmodule
