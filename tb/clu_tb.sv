@@ -1563,7 +1563,7 @@ task automatic test_clusters();
     load_even_table(EVEN_TABLE);
     run_rank_matrix(EVEN_TABLE);
     run_beat_seeds(EVEN_TABLE);
-    run_last_place_ties(EVEN_TABLE);
+    run_place_ties(EVEN_TABLE);
     run_late_convergence(EVEN_TABLE);
     $display("SUMMARY clusters: %0d regions, %0d records matched, NEIGHBOR_MODE values %b",
              region_line.size(), records_matched, 4'(modes_seen));
@@ -1660,11 +1660,12 @@ task automatic run_beat_seeds(input int table_index);
     $display("four seeds of a beat: %0d regions", regions);
 endtask
 
-// A seed that ties for the 16th place loses it to the one with the lower cell index, which leaves the loser's
-// cluster without a record. The seed in the beat of four is at each place within its beat and in each lane, and
-// its rival is a lone seed behind it or ahead of it. The tied energy has its low bits set, so that a key kept
-// short of a bit loses the tie.
-task automatic run_last_place_ties(input int table_index);
+// Seeds of equal energy rank by cell index. The earlier seed of a tied pair comes as each place within its beat
+// and lands at each place of the sorter's list, from the first to the 16th, so that its kept key is compared
+// from every slot. Its rival is a lone seed in a later beat, or for the 16th place also in an earlier one, and
+// the loser of the last place has no record. The tied energy has its low bits set, so that a key kept short
+// of a bit loses the tie.
+task automatic run_place_ties(input int table_index);
     int          start;
     int          regions;
     int          noconv;
@@ -1674,38 +1675,43 @@ task automatic run_last_place_ties(input int table_index);
     start = cycle + 8;
     regions = 0;
     noconv = 0;
-    for (int ahead = 0; ahead < 2; ahead++)
-        for (int place = 0; place < 4; place++)
-            for (int lane = 0; lane < 4; lane++) begin
-                int above;
-                int below;
-                model_background();
-                for (int j = 0; j < 15 - place; j++)
-                    model_set_cell(2 * (j / 11), 3 * (j % 11), 2'($urandom), 3000 - 50 * j);
-                above = 0;
-                below = 0;
-                for (int other = 0; other < 4; other++) begin
-                    if (other == lane) begin
-                        model_set_cell(4, 8 + other, 2'($urandom), TIED_ENERGY);
-                    end else if (above < place) begin
-                        model_set_cell(4, 8 + other, 2'($urandom), 2000 - 50 * above);
-                        above++;
-                    end else begin
-                        model_set_cell(4, 8 + other, 2'($urandom), 1100 - 50 * below);
-                        below++;
-                    end
+    for (int place = 0; place < 4; place++)
+        for (int slot = place; slot < 20; slot++) begin
+            int lane;
+            int ahead;
+            int above;
+            int below;
+            ahead = slot > 15;
+            lane = ahead ? slot - 16 : (slot + place) % 4;
+            model_background();
+            for (int j = 0; j < (ahead ? 15 : slot) - place; j++)
+                model_set_cell(2 * (j / 11), 3 * (j % 11), 2'($urandom), 3000 - 50 * j);
+            above = 0;
+            below = 0;
+            for (int step = 0; step < 4; step++) begin
+                int other;
+                other = (lane + step) % 4;
+                if (step == 0) begin
+                    model_set_cell(4, 8 + other, 2'($urandom), TIED_ENERGY);
+                end else if (above < place) begin
+                    model_set_cell(4, 8 + other, 2'($urandom), 2000 - 50 * above);
+                    above++;
+                end else begin
+                    model_set_cell(4, 8 + other, 2'($urandom), 1100 - 50 * below);
+                    below++;
                 end
-                if (ahead != 0)
-                    model_set_cell(2, 30, 2'($urandom), TIED_ENERGY);
-                else
-                    model_set_cell(eta_rows - 1, 20, 2'($urandom), TIED_ENERGY);
-                send_model_region(table_index, 2'd0, start + regions * REGION_INTERVAL);
-                noconv += int'(!model_converged);
-                regions++;
             end
+            if (ahead)
+                model_set_cell(2, 30, 2'($urandom), TIED_ENERGY);
+            else
+                model_set_cell(eta_rows - 1, 20, 2'($urandom), TIED_ENERGY);
+            send_model_region(table_index, 2'd0, start + regions * REGION_INTERVAL);
+            noconv += int'(!model_converged);
+            regions++;
+        end
     drain_records();
-    check_count_steps(previous, regions, 0, 0, 0, noconv, noconv != 0 ? STATUS_NOCONV : 4'd0, "ties for the last place");
-    $display("ties for the last place: %0d regions", regions);
+    check_count_steps(previous, regions, 0, 0, 0, noconv, noconv != 0 ? STATUS_NOCONV : 4'd0, "tied seeds");
+    $display("tied seeds: %0d regions", regions);
 endtask
 
 // Label 0 runs from a seed along a path of growth cells into a ring around cell X, a seed of rank 1, and
@@ -1723,41 +1729,77 @@ function automatic void build_late_region(int eta, int phi, int path);
     model_set_cell(eta, phi, 2'($urandom), 2000);
 endfunction
 
+// Next to the first or last row the ring cannot close on the edge side. There it runs from the edge row to three
+// rows beyond X, X reaches it through two cells, and a path of growth cells along the edge row feeds both of
+// its sides from a seed across the phi wrap.
+function automatic void build_edge_late_region(int eta, int phi);
+    int edge_row;
+    int side;
+    int bottom;
+    edge_row = eta == 1 ? 0 : eta_rows - 1;
+    side = eta == 1 ? 1 : -1;
+    bottom = eta + 3 * side;
+    model_background();
+    for (int row = 0; row < eta_rows; row++)
+        if ((row - edge_row) * (row - bottom) <= 0)
+            for (int dp = -2; dp <= 2; dp++)
+                if (row == bottom || dp == 2 || dp == -2)
+                    model_set_cell(row, phi + dp, 2'($urandom), -500);
+    model_set_cell(eta + side, phi, 2'($urandom), -500);
+    model_set_cell(eta + 2 * side, phi, 2'($urandom), -500);
+    for (int dp = 3; dp <= 29; dp++)
+        model_set_cell(edge_row, phi + dp, 2'($urandom), -500);
+    model_set_cell(edge_row, phi + 16, 2'($urandom), 3000);
+    model_set_cell(eta, phi, 2'($urandom), 2000);
+endfunction
+
+function automatic bit only_last_change(int eta, int phi);
+    return !model_converged && model_last_changes == 1 && model_last_cell == cell_index(eta, phi) && model_last_low_bit;
+endfunction
+
 // X is then the only cell that changes in the last iteration, by its lowest bit alone, so the region has not
-// converged. Run for every cell of the rows that hold a whole ring.
+// converged. Run for every cell, so that every changed flag is the last one set in some window.
 task automatic run_late_convergence(input int table_index);
-    int          path;
+    int          path[8];
     int          start;
     int          regions;
     logic [31:0] previous[6];
-    path = -1;
-    for (int length = 1; length <= 25 && path < 0; length++) begin
-        build_late_region(2, 10, length);
-        run_model(table_index, 2'd0);
-        if (!model_converged && model_last_changes == 1 && model_last_cell == cell_index(2, 10) && model_last_low_bit)
-            path = length;
-    end
-    if (path < 0) begin
-        fail("no path length makes the ring region change one cell in the last iteration");
-        return;
+    for (int eta = 0; eta < eta_rows; eta++) begin
+        path[eta] = -1;
+        if (eta == 1 || eta == eta_rows - 2)
+            continue;
+        for (int length = 1; length <= 25 && path[eta] < 0; length++) begin
+            build_late_region(eta, 10, length);
+            run_model(table_index, 2'd0);
+            if (only_last_change(eta, 10))
+                path[eta] = length;
+        end
+        if (path[eta] < 0) begin
+            fail($sformatf("no path length makes the ring region in row %0d change one cell in the last iteration", eta));
+            return;
+        end
     end
     read_counts();
     previous = counts;
     start = cycle + 8;
-    regions = 32 * (eta_rows - 4);
+    regions = 32 * eta_rows;
     for (int n = 0; n < regions; n++) begin
         int eta;
         int phi;
-        eta = 2 + n / 32;
+        eta = n / 32;
         phi = n % 32;
-        build_late_region(eta, phi, path);
+        if (path[eta] < 0)
+            build_edge_late_region(eta, phi);
+        else
+            build_late_region(eta, phi, path[eta]);
         send_model_region(table_index, 2'd0, start + n * REGION_INTERVAL);
-        if (model_converged || model_last_cell != cell_index(eta, phi))
-            fail($sformatf("ring region around cell %0d, %0d does not end on that cell", eta, phi));
+        if (!only_last_change(eta, phi))
+            fail($sformatf("ring region around cell %0d, %0d does not end on that cell alone", eta, phi));
     end
     drain_records();
     check_count_steps(previous, regions, 0, 0, 0, regions, STATUS_NOCONV, "last-iteration changes");
-    $display("last-iteration changes: %0d regions, path of %0d cells", regions, path);
+    $display("last-iteration changes: %0d regions, paths of %0d, %0d and %0d cells in rows 0, 2 and %0d", regions,
+             path[0], path[2], path[eta_rows - 1], eta_rows - 1);
 endtask
 
 // RUN: STREAM ERRORS

@@ -23,7 +23,8 @@ mkdir -p "$build"
 # The design, the memory models and the clock gate model of the array test come from their folders by module name.
 echo "tile clocks: design in $rtl_dir"
 if ! timeout 3600 "$verilator" --binary --timing -j "${CLOCKS_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style \
-        --timescale 1ns/1ps -DCLU_TB_PROBES --top-module clu_tb -y "$rtl_dir" -y tb/models -y tests/array \
+        -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --timescale 1ns/1ps -DCLU_TB_PROBES --top-module clu_tb \
+        -y "$rtl_dir" -y tb/models -y tests/array \
         --Mdir "$build/obj" -o bench tb/clu_tb_probes.sv tb/clu_tb.sv tb/clu_tb_gates.sv \
         > "$build/build.log" 2>&1; then
     echo "FAIL build (see $build/build.log)"
