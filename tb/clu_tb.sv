@@ -538,6 +538,28 @@ always @(negedge clk) begin
         void'(gate_frames.pop_front());
 end
 
+// The label gates open in every cycle of core reset, so that the synchronous reset reaches the changed flags.
+// rst_n low at a rising edge holds the core in reset from two edges on, and each label gate pulses at the
+// second. The probes report their gates at time zero, so this also covers the first reset.
+bit [2:0] rst_n_edges = 3'b111;     // rst_n at the last three rising edges, the latest in bit 0
+int       reset_gate_base[32];
+int       reset_gate_misses[32] = '{default: 0};
+int       reset_gate_cycles = 0;
+
+always @(posedge clk)
+    rst_n_edges <= {rst_n_edges[1:0], rst_n};
+
+always @(negedge clk) begin
+    if (rst_n_edges[2] == 1'b0)
+        reset_gate_cycles++;
+    for (int g = 0; g < 32; g++) begin
+        if (rst_n_edges[2] == 1'b0 && clu_tb_probes::gates_found[g] != 0
+            && clu_tb_probes::gate_pulses[g] - reset_gate_base[g] != 1)
+            reset_gate_misses[g]++;
+        reset_gate_base[g] = clu_tb_probes::gate_pulses[g];
+    end
+end
+
 // APB MASTER
 bit      apb_check_on = 1'b0;
 int      apb_serial = 0;
@@ -2581,11 +2603,20 @@ initial begin
         fail($sformatf("record for cycle %0d never came", expect_queue[i].cyc));
     foreach (gate_frames[i])
         fail($sformatf("clock gate check of the region from cycle %0d never finished", gate_frames[i].start));
+    for (int g = 0; g < 32; g++)
+        if (reset_gate_misses[g] != 0)
+            fail($sformatf("label gate of tile %0d missed %0d of %0d core reset cycles", g, reset_gate_misses[g],
+                           reset_gate_cycles));
+    foreach (clu_tb_probes::gate_wrong_edge[g])
+        if (clu_tb_probes::gate_wrong_edge[g] != 0)
+            fail($sformatf("%s gate of tile %0d began %0d pulses while its input clock was low", gate_name(g), g % 32,
+                           clu_tb_probes::gate_wrong_edge[g]));
     $display("run %s: %0d records seen, %0d APB accesses, %0d clk cycles, %0.1f us simulated, %0d errors",
              test_name, records_seen, apb_accesses, cycle, $realtime / 1000.0, errors);
     $display("run %s: %0d macro accesses and %0d table commands checked, tile clocks %s", test_name,
              memory_accesses, table_commands_seen,
-             gate_probes ? $sformatf("checked in %0d regions", gate_regions_checked) : "not probed in this build");
+             gate_probes ? $sformatf("checked in %0d regions and %0d reset cycles", gate_regions_checked,
+                                     reset_gate_cycles) : "not probed in this build");
     if (errors != 0) begin
         $display("BENCH FAIL %s: %0d errors", test_name, errors);
         $error("clu_tb: %0d errors", errors);

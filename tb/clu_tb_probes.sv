@@ -18,6 +18,7 @@ access_t accesses[$];
 int      memories_found[10] = '{default: 0};
 int      gate_pulses[64] = '{default: 0};   // label gate of tile t at t, its snapshot gate at 32 + t
 int      gates_found[64] = '{default: 0};
+int      gate_wrong_edge[64] = '{default: 0};  // pulses that began while the gate's input clock was low
 string   strange_names[$];
 
 // Number in brackets after key in an instance path, or -1
