@@ -16,9 +16,9 @@ include tools/equiv.mk
 .PHONY: ci ci-function ci-layout ci-early check-placed equiv-placed equiv-final equiv-eco check-floorplan check-targets scan-shift reset-xcheck
 
 # Two lanes side by side: the function checks of the sign-off command, and the layout to placement with the
-# checks of the placed design, then the model, case, array and label cell tests. Each step of a lane runs
-# only when the one before has passed. The threads are pinned, so that placement repeats exactly, and the
-# two lanes fill the machine's 15 cores.
+# checks of the placed design, then the model, case, proof, array, tile clock and label cell tests. Each step
+# of a lane runs only when the one before has passed. The threads are pinned, so that placement repeats
+# exactly, and the two lanes fill the machine's 15 cores.
 CI_FUNCTION_THREADS ?= 7
 
 ci:
@@ -31,7 +31,8 @@ ci-layout:
 	$(MAKE) place THREADS=$(CI_THREADS)
 	$(MAKE) -j 1 check-placed check-floorplan
 	$(MAKE) -j 2 equiv-placed ci-early
-	$(MAKE) -j 1 test-model test-cases test-proofs test-array test-array-eco test-proofs-eco equiv-cell
+	$(MAKE) -j 1 test-model test-cases test-proofs test-array test-array-eco test-proofs-eco test-clocks \
+		test-clocks-eco equiv-cell
 
 ci-early:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_THREADS) --early $(PLACED_DEF) --out build/signoff/early

@@ -4,8 +4,8 @@ VERILATOR ?= verilator
 SBY ?= sby
 CASES_CHECK := build/model/cases_check
 
-.PHONY: test-model test-cases test-array test-array-eco test-array-sim test-clocks test-clocks-eco test-proofs \
-	test-proofs-eco
+.PHONY: test-model test-cases test-array test-array-eco test-array-verilator test-clocks test-clocks-eco \
+	test-clocks-verilator test-proofs test-proofs-eco
 
 test-model:
 	$(TCLSH) tests/model/model_test.tcl
@@ -17,24 +17,28 @@ test-cases:
 	for case in $$(ls $(CASES_CHECK)); do diff -r tests/cases/$$case $(CASES_CHECK)/$$case || exit 1; done
 	$(TCLSH) model/clu_model.tcl tests/cases/workload tests/cases/typical tests/cases/clusters tests/cases/stream_errors
 
+# The array and tile clock tests run in the simulator; the -verilator targets build them as the sign-off
+# command builds its bench.
 test-array:
+	ARRAY_SIM="$(SIM) $(SIM_FLAGS)" TCLSH=$(TCLSH) tests/array/run.sh -sim
+
+test-array-verilator:
 	VERILATOR=$(VERILATOR) TCLSH=$(TCLSH) tests/array/run.sh
 
 # The second revision's RTL, with its tile gates checked closed after all-clear in the window.
 test-array-eco: build/eco/design.json
-	VERILATOR=$(VERILATOR) TCLSH=$(TCLSH) tests/array/run.sh -rtl build/eco/rtl -revision 2
-
-test-array-sim:
-	$(if $(SIM),,$(error SIM is not defined, include tools/tools.mk first))
-	ARRAY_SIM="$(SIM) $(SIM_FLAGS)" TCLSH=$(TCLSH) tests/array/run.sh -sim
+	ARRAY_SIM="$(SIM) $(SIM_FLAGS)" TCLSH=$(TCLSH) tests/array/run.sh -sim -rtl build/eco/rtl -revision 2
 
 # The top-level bench with probes in the tile clock gates. The sign-off bench cannot hold them, because binding
 # into the design counts as reaching inside it, so they run here on the RTL of each revision.
 test-clocks:
-	VERILATOR=$(VERILATOR) tests/clocks/run.sh
+	CLOCKS_SIM="$(SIM) $(SIM_FLAGS)" tests/clocks/run.sh -sim
 
 test-clocks-eco: build/eco/design.json
-	VERILATOR=$(VERILATOR) tests/clocks/run.sh -rtl build/eco/rtl
+	CLOCKS_SIM="$(SIM) $(SIM_FLAGS)" tests/clocks/run.sh -sim -rtl build/eco/rtl
+
+test-clocks-verilator:
+	VERILATOR=$(VERILATOR) tests/clocks/run.sh
 
 # Proofs of schedule facts that the tests lean on, each also run on a bad copy where it must fail.
 test-proofs:

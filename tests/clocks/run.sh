@@ -1,16 +1,24 @@
 #!/bin/bash
-# Usage: tests/clocks/run.sh [-rtl DIR]
+# Usage: tests/clocks/run.sh [-sim] [-rtl DIR]
 #   runs the top-level testbench with probes in the tile clock gates, on the RTL in DIR (rtl by default),
 #   for the runs that check every tile clock: workload, typical and clusters
+#   -sim: run in the simulator given by CLOCKS_SIM (from $(SIM) in the make fragment), which compiles and runs
+#     at once; without it the bench is built with Verilator, as the sign-off command builds it
+#   CLOCKS_JOBS: Verilator build jobs, 4 by default
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 verilator=${VERILATOR:-verilator}
+simulator=""
 rtl_dir=rtl
-if [ "${1:-}" = -rtl ]; then
-    rtl_dir=${2:?-rtl needs a folder}
-fi
+while [ $# -gt 0 ]; do
+    case "$1" in
+        -sim) simulator=${CLOCKS_SIM:?CLOCKS_SIM is not set}; shift ;;
+        -rtl) rtl_dir=${2:?-rtl needs a folder}; shift 2 ;;
+        *) echo "FAIL: unknown argument $1"; exit 1 ;;
+    esac
+done
 if [ ! -f "$rtl_dir/clu.v" ]; then
     echo "FAIL: no clu.v in $rtl_dir"
     exit 1
@@ -19,17 +27,20 @@ build=${CLOCKS_BUILD:-$root/build/clocks/$(echo "$rtl_dir" | tr / _)}
 rm -rf "$build"
 mkdir -p "$build"
 
-# BUILD
 # The design, the memory models and the clock gate model of the array test come from their folders by module name.
-echo "tile clocks: design in $rtl_dir"
-if ! timeout 3600 "$verilator" --binary --timing -j "${CLOCKS_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style \
-        -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --timescale 1ns/1ps -DCLU_TB_PROBES --top-module clu_tb \
-        -y "$rtl_dir" -y tb/models -y tests/array \
-        --Mdir "$build/obj" -o bench tb/clu_tb_probes.sv tb/clu_tb.sv tb/clu_tb_gates.sv \
-        > "$build/build.log" 2>&1; then
-    echo "FAIL build (see $build/build.log)"
-    tail -20 "$build/build.log"
-    exit 1
+search=(-y "$rtl_dir" -y tb/models -y tests/array)
+sources=(tb/clu_tb_probes.sv tb/clu_tb.sv tb/clu_tb_gates.sv)
+echo "tile clocks: design in $rtl_dir, ${simulator:+simulator }${simulator:-Verilator}"
+
+# BUILD
+if [ -z "$simulator" ]; then
+    if ! timeout 3600 "$verilator" --binary --timing -j "${CLOCKS_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style \
+            -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --timescale 1ns/1ps -DCLU_TB_PROBES --top-module clu_tb \
+            "${search[@]}" --Mdir "$build/obj" -o bench "${sources[@]}" > "$build/build.log" 2>&1; then
+        echo "FAIL build (see $build/build.log)"
+        tail -20 "$build/build.log"
+        exit 1
+    fi
 fi
 
 # RUNS
@@ -37,9 +48,15 @@ passed=0
 failed=0
 for test in workload typical clusters; do
     log=$build/$test.log
-    timeout 300 "$build/obj/bench" +test="$test" +tile_clocks > "$log" 2>&1
+    if [ -z "$simulator" ]; then
+        timeout 300 "$build/obj/bench" +test="$test" +tile_clocks > "$log" 2>&1
+    else
+        timeout 600 $simulator --timescale 1ns/1ps -DCLU_TB_PROBES "${search[@]}" "${sources[@]}" --top clu_tb \
+            +test="$test" +tile_clocks > "$log" 2>&1
+    fi
     status=$?
-    if [ $status -eq 0 ] && [ "$(grep -v '^- ' "$log" | tail -1)" = "BENCH PASS" ]; then
+    # Simulators print notes of their own after the bench's last line, so the verdict is read by its words.
+    if [ $status -eq 0 ] && grep -qx "BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log"; then
         echo "PASS $test: $(grep "^run $test: .*macro" "$log" | sed 's/^run [^:]*: //')"
         passed=$((passed + 1))
     else
