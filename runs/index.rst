@@ -216,3 +216,16 @@ the diagnosis and the fix.
      - 7,614, 7,628
      - 55,370, 55,478
      - ``release.rst``
+   * - 2026-12-20 19:09 mutants with the default draw and seeds 2 and 3, both revisions, with the tile clock
+       test's new checks and the schedule proofs beside them
+     - 8813136
+     - 6
+     - design, bench, coverage and mutants pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``signoff.rst``

@@ -192,9 +192,57 @@ it runs on RTL and netlists), and the tile clock test (``tests/clocks``), which 
 gates and checks every tile clock pulse on the RTL of both revisions. The sign-off bench cannot hold those
 probes, since binding into the design counts as reaching inside it.
 
-Every run passed its bars (85% of all, 70% of control). The mutants check ran with the default draw in the release runs (``runs/release.rst``), and with seeds 2
-and 3 on each revision in the working tree (``signoff run CONFIG --only bench,mutants --seed N``, 12:09 to
-13:40, commit d18c537's testbench):
+Two further draws (``--seed 2`` and ``--seed 3``) on d18c537's testbench left survivors, each answered
+since:
+
+* A gap of the tests: ``rtl/clu_seed_sorter.v`` line 135, bit 1 of the sorter's key memory stuck at 0 (seed
+  2). Two seeds whose energies differ only in that bit tie and are ordered by cell index. The tie regions
+  now put the earlier seed of a tied pair at every place of the sorter's list, not only the last (1fb884b).
+* A gap of the tests: ``rtl/clu_label_cell.v`` line 97, the changed flag of cell (4, 0) stuck at 0 (seed
+  3), so that all-clear comes one iteration early when that cell changes last. The late-convergence regions
+  now end on every cell of the array by its lowest bit alone, rows 1 and 6 by a ring closed on the edge row
+  (1fb884b).
+* ``rtl/clu_clock_gate.v`` line 9, the clock of tile (0, 0)'s snapshot gate inverted (seed 2, numbers 8 and
+  9): the snapshot registers take the labels half a cycle early, and a label register holds its value for
+  the whole cycle, so they take the same values, half a cycle sooner. The tile clock test now counts pulses that start while the
+  gate's input clock is low (8813136).
+* ``rtl/clu_label_array.v`` line 71 (90 in the second revision), ``~rst_n`` inverted in the enable of tile
+  (5, 0) (seed 2, numbers 105 and 107): the tile's clock runs in every cycle outside reset, which in the
+  first revision changes no label. The tile clock test's pulse counts catch it on both revisions.
+* The same line, ``~rst_n`` stuck at 0 in the enable of tile (5, 3) (seed 3, number 28): that tile gets no
+  clock during core reset, so its four changed flags keep their power-up value, which from the check's
+  start of zeros is already their reset value. The tile clock test now requires every label gate to pulse
+  in every core reset cycle (8813136). No output changes: the flags are read only through the all-clear
+  that a snapshot samples, and ``tests/proofs`` proves that every snapshot follows a rank load, which sets
+  every flag, since the last reset (e7951bf).
+* ``rtl/clu_label_cell.v`` line 77, ``~rank_write`` stuck at 1 in cell (1, 5) (seed 2, number 27): the term
+  is redundant. A cell's rank hit needs the rank load, and ``tests/proofs`` proves that the rank load and
+  the label windows never share a cycle, with the region inputs free (bd2f259). It changes no register.
+  The earlier reading of this mutant as a gap of the tests was wrong.
+* ``rtl/clu_noise_bank.v`` line 53, ``step_q < 3'd4`` stuck at 1 (default draw, control, 105 in the first
+  revision and 106 in the second): a read command whose sweep meets a classifier read of its table in step
+  4 or later starts again. The word read back is the same, and the interface bounds a table command's time
+  (it waits while its table is read, and ends within 20 ``pclk`` cycles otherwise) rather than fixing it,
+  so no port or register that the documents define changes, and an exact completion check has no time to
+  hold to.
+* ``rtl/clu_clock_gate.v`` line 9, the enable of tile (2, 3) held at 1 (default draw, second revision,
+  number 15): the tile's clock runs after convergence, and labels do not move then, so no output changes.
+  The tile clock test and the array test catch it (``make test-clocks-eco``, ``make test-array-eco``).
+
+The tile clock test's answers were run on copies of the RTL with each mutant written in by hand (the
+snapshot gate through a parameter of the gate module, the enables through the tile's condition), each copy
+failing all three of its runs: tile (5, 3) with 8813136's testbench, and the snapshot gate and tile (5, 0)
+(both revisions) with the testbench before its reset-cycle check, which can only add failures. The
+unchanged RTL of both revisions passed all three runs with 8813136's testbench (``make test-clocks``,
+``make test-clocks-eco``). Those runs were built with Verilator. In the simulator (158818e, which makes it
+the tests' default), the unchanged RTL passed again and the four copies failed all three runs each, with
+the same messages; the snapshot gate's count was 593 where Verilator gave 591, and tile (5, 3) missed 37
+of 38 reset cycles (the simulator starts in four states; where the two extra pulses and the one reset
+pulse come from was not traced).
+
+Every draw then ran on 8813136's testbench (``signoff run CONFIG --only design,bench,coverage,mutants``,
+``--seed N`` where given, own ``--out``; the default draw and seed 2 from 19:09 at 3 threads each, seed 3
+from 19:44 at 6), and every check passed:
 
 .. list-table::
    :header-rows: 1
@@ -202,61 +250,47 @@ and 3 on each revision in the working tree (``signoff run CONFIG --only bench,mu
    * - Revision, draw
      - Caught, all
      - Caught, control
-     - Survivors
+     - Survivors, all
+     - Survivors, control
    * - first, default
      - 30 of 30
      - 19 of 20
-     - 105
+     - 
+     - 105 (sweep restart)
    * - second, default
      - 29 of 30
      - 19 of 20
-     - 15, 106
+     - 15 (tile gate held open)
+     - 106 (sweep restart)
    * - first, seed 2
-     - 27 of 30
+     - 28 of 30
      - 19 of 20
-     - 8, 27, 32, 105
+     - 8 (snapshot gate clock), 27 (rank-write term)
+     - 105 (tile enable reset term)
    * - second, seed 2
-     - 27 of 30
+     - 28 of 30
      - 19 of 20
-     - 9, 27, 32, 107
+     - 9 (snapshot gate clock), 27 (rank-write term)
+     - 107 (tile enable reset term)
    * - first, seed 3
-     - 28 of 30
+     - 29 of 30
      - 20 of 20
-     - 22, 28
+     - 28 (tile enable reset term)
+     - 
    * - second, seed 3
-     - 28 of 30
+     - 29 of 30
      - 20 of 20
-     - 22, 28
+     - 28 (tile enable reset term)
+     - 
 
-The sorter lane and the table enable of the earlier survivors are now caught. What survives, with its
-place and what it changes, by reading the RTL (none of these was proved):
-
-* 105 and 106 (default, control), ``rtl/clu_noise_bank.v`` line 53, ``step_q < 3'd4`` stuck at 1: a read
-  command whose sweep meets a classifier read of its table in step 4 or later starts again. The word read
-  back is the same, and the interface bounds a table command's time (it waits while its table is read, and
-  ends within 20 ``pclk`` cycles otherwise) rather than fixing it, so no port or register that the documents
-  define changes. The exact completion check that the testbench was to gain needs a fixed time, which the
-  interface does not give.
-* 15 (second revision, default), ``rtl/clu_clock_gate.v`` line 9, the enable of tile (2, 3) held at 1: the
-  tile's clock runs after convergence, and labels do not move then, so no output changes. The tile clock test
-  and the array test catch it (``make test-clocks-eco``, ``make test-array-eco``).
-* 8 and 9 (seed 2), ``rtl/clu_clock_gate.v`` line 9, the clock of tile (0, 0)'s snapshot gate inverted: the
-  snapshot registers take the labels half a cycle off, and the labels hold from the end of the window to the
-  next load, so they take the same values. The tile clock test counts the snapshot pulses; whether it
-  catches this mutant was not run.
-* 105 and 107 (seed 2), ``rtl/clu_label_array.v`` line 71 (90 in the second revision), ``~rst_n`` inverted
-  in the enable of tile (5, 0): the tile's clock runs in every cycle outside reset, which changes no label
-  in the first revision, as the gate only saves power there.
-* 28 (seed 3), the same line, ``~rst_n`` stuck at 0 in the enable of tile (5, 3): that tile's registers get
-  no clock during reset. Every register that the rank load and the class writes do not set before use is
-  reset elsewhere, so no output changes, but this rests on reading, not on a test.
-* 27 (seed 2), ``rtl/clu_label_cell.v`` line 77, ``~rank_write`` stuck at 1 in cell (1, 5): the cell also
-  takes the window's minimum during the rank load. That can only bring a label forward, so final labels
-  hold, but the converged bit and the iteration field can differ in a region whose last change runs through
-  that cell. No region of the bench does so; this is a gap of the tests.
-* 22 (seed 3), ``rtl/clu_label_cell.v`` line 97, the changed flag of cell (4, 0) stuck at 0: all-clear can
-  come one iteration early when that cell changes last. Again a region that ends on that cell would catch it;
-  this is a gap of the tests.
-* 32 (seed 2), ``rtl/clu_seed_sorter.v`` line 135, bit 1 of the sorter's key memory stuck at 0: two seeds
-  whose energies differ only in that bit tie and are ordered by cell index. The bench's regions have no such
-  pair in the last places; this is a gap of the tests.
+On d18c537's testbench the seed 2 draws caught 27 of 30 in both revisions (the sorter's key bit also
+survived) and the seed 3 draws 28 of 30 (the changed flag of cell (4, 0) also survived). Every draw passes
+the bars (26 of 30, 14 of 20). Each survivor left is caught by the tile clock test, proved redundant, or,
+for the sweep restart, changes only a completion time that the interface bounds and does not fix. The
+check itself proved these equivalent and drew others in their place: the default draw's tile (2, 3) enable
+held at 1 in the first revision, where the gate only saves power, and the sorter's ``rank_send`` stuck at 1
+as the condition of the rank register loads (control, both revisions); seed 2's ``cmd_write`` stuck at 0
+in ``rtl/clu_regs.v`` line 319, the reset of the acknowledge synchronizer's second stage, ``~classify_q``
+stuck at 1 in the noise tables' sweep select and the bridge's ``bus_req`` stuck at 0 (control); seed 3's
+request-seen condition of ``cmd_write`` (control). Seed 2 also set aside an energy memory's ``test_en``
+term under the check's rule for a RAM's pins (which case of the rule applied, the report does not say).
