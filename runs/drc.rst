@@ -2,9 +2,9 @@ A wider DRC sample
 ==================
 
 Sign-off DRC runs the kit's deck on a sample of the die, 87 of its 432 windows (24 by 18, about 9.6 by
-9.9 um each), drawn from the run's seed. Every whole run draws the same ones, so we ran the check alone
-with four further seeds on each revision's final GDS, on 2026-12-20 between 10:23 and 13:00, at 3 or 4
-threads each:
+9.9 um each), drawn from the run's seed. Every whole run draws the same ones, so the check ran alone with
+six further seeds on each revision's final GDS: seeds 2 to 5 on 2026-12-20 between 10:23 and 13:00, at 3
+or 4 threads each, and seeds 6 and 7 later that day:
 
 ::
 
@@ -54,6 +54,18 @@ tile of the die that holds its centre, and counts the tiles over the runs.
      - 44,795
      - 15
      - 43.1%
+   * - first
+     - 6
+     - PASS, 0 violations
+     - 44,353
+     - 10
+     - 45.4%
+   * - first
+     - 7
+     - PASS, 0 violations
+     - 45,132
+     - 8
+     - 47.2%
    * - second
      - 2
      - PASS, 0 violations
@@ -78,13 +90,29 @@ tile of the die that holds its centre, and counts the tiles over the runs.
      - 44,937
      - 22
      - 41.0%
+   * - second
+     - 6
+     - PASS, 0 violations
+     - 44,492
+     - 11
+     - 43.5%
+   * - second
+     - 7
+     - PASS, 0 violations
+     - 45,304
+     - 10
+     - 45.8%
 
-With the default draw, which the second revision's whole runs also check (9 windows not in its four
-seeds), each revision has now been checked on 186 of the 432 windows (43.1%). No run found a marker outside
+Seeds 6 and 7 ran on 2026-12-20 from 20:12 to 21:00, four runs side by side at 3 threads each, on the
+same GDS files. With the default draw, which the second revision's whole runs also check (6 windows not
+in its six seeds), each revision has now been checked on 204 of the 432 windows (47.2%); after the first
+four seeds it was 186 (43.1%). No run found a marker outside
 the rules that stock blocks break, so no new marker came of the wider sample. The same seed drew the same
 windows on both revisions but one. An even draw would have added about 55 and 53 new windows at the first
-revision's seeds 4 and 5, where 13 and 15 came, so the draw favours some windows over others.
+revision's seeds 4 and 5, where 13 and 15 came, so the draw favours some windows over others. Seeds 6 and
+7 added 10 and 8 windows on the first revision, so further seeds were not run: at that rate the die would
+take dozens of runs of 40 minutes each.
 
-Not run: the deck on the whole die, and on the windows that no seed drew (246 of 432). The SRAMs are
+Not run: the deck on the whole die, and on the windows that no seed drew (228 of 432). The SRAMs are
 black boxes in every window, as in the whole runs. The window count was seen to fail once, on a run folder
 with no window GDS (``error: no window GDS in build/signoff/eco_slack/drc``).
