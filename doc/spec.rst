@@ -689,7 +689,7 @@ Layers and threshold voltages
 -----------------------------
 
 Signals are routed on M1 to M7. M8 carries only the supply mesh. LVT cells are unrestricted, and SLVT
-cells may be at most 32% of all cells. We expect to spend them mainly on the label minimum.
+cells may be at most 32% of all cells. They are expected to go mainly to the label minimum.
 
 
 Late change

@@ -25,9 +25,9 @@ late. The macros must go onto the register tree, next to the leaves that clock t
 Trunk and taps, 2026-12-19 23:14 to 23:28, from c4704b7
 -------------------------------------------------------
 
-We built the trunk from the corner pin to the array centre by hand, four quadrant buffers under it for the
-tile gates, and a west and an east branch of taps for the other registers, with the tree builder on the taps
-and gates only.
+The first tree had a scripted trunk from the corner pin to the array centre, four quadrant buffers under it
+for the tile gates, and a west and an east branch of taps for the other registers, with the tree builder on
+the taps and gates only.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +59,7 @@ and gates only.
 
 The taps themselves were the fault. Each branch drove 16 to 20 taps over a 100 by 115 um zone, so a tap's
 arrival followed its distance from the branch buffer, and the builder balanced each tap's leaves but not the
-taps against each other or against the array. We then gave the builder the whole net below the hub, with the
+taps against each other or against the array. The builder then got the whole net below the hub, with the
 tile gates and their leaf buffers kept as built. It counts the time behind each gate, so the gated registers
 are balanced against the rest: 265 to 278 ps late at the slow corner, a spread of 13 ps, and 7 ps earlier
 than the stock tree at the latest register.
@@ -72,7 +72,7 @@ since their address registers stand 85 um away in the summer. Each macro now get
 from the net above the ungated leaf nearest to the pin. A first version took the nearest leaf of any clock and
 hung three macros on the pclk tree at 131 ps, so the search now runs only below the hub. A version that picked
 the level above the leaf by trial, to put each macro 10 ps ahead of its registers, loaded the upper tree nets
-with the long feed wires and moved the summer's registers to 316 ps; we dropped it. The macros now arrive 8 to
+with the long feed wires and moved the summer's registers to 316 ps, so it was dropped. The macros now arrive 8 to
 17 ps after their address registers, and the hold repair covers their inputs.
 
 Clock rule, 2026-12-20 00:44, from 2af37cc

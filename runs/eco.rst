@@ -135,8 +135,8 @@ Power
 -----
 
 The sign-off power of the workload run was 57.9457 mW for the first revision and 57.9546 mW for the
-second, although the change exists to stop the array's clocks after convergence. We read the activity and
-``power/instances.tsv`` of the first revision's whole run (10:04, the figures of the record) and found two
+second, although the change exists to stop the array's clocks after convergence. The activity and
+``power/instances.tsv`` of the first revision's whole run (10:04, the figures of the record) show two
 causes.
 
 * The figure averaged the whole run, 54.2 us, of which the first 48.3 us load the eight noise tables over

@@ -25,8 +25,8 @@ The congestion map shows the array as the hottest region, darkest along its west
 class and rank buses enter and the 960 snapshot label bits leave for the summer. The clock rule was not the
 cause: without it 11 edges overflowed, and with double spacing 19. More rounds of rip-up left 12.
 
-The upper layers carry those long buses and have few pins, while M2 and M3 carry the pin access. We kept the
-platform's 0.25 on M2 and M3 and lowered the reserve on M4 to M7. At 0.15 the first netlist routed without
+The upper layers carry those long buses and have few pins, while M2 and M3 carry the pin access. The
+platform's 0.25 stayed on M2 and M3, and the reserve on M4 to M7 was lowered. At 0.15 the first netlist routed without
 overflow, but the netlist of 2f9d10c (rec_data cleared on reset) left two edges over after the repair's
 hold buffers, one at the array's west side and one at a channel pin edge. At 0.10 both global routes of that
 netlist are clean, and detailed routing still closes to no violation within 15 passes.
@@ -43,7 +43,7 @@ On the first netlist of 2f9d10c the routed design missed hold by 1.5 ps at a noi
 The write-data root register sees its clock 40 ps before the table does, and the 50 ps of SRAM hold leaves the
 wire to the table to cover the rest. The placement estimate read that wire 80 ps slower than extraction, the
 global-route estimate 10 to 20 ps slower, so repair on estimates stopped short. A hold margin of 20 ps for every
-end inserted 5,591 buffers and still left the table input at +1.0 ps, so we dropped it. The hold repairs now
+end inserted 5,591 buffers and still left the table input at +1.0 ps, so it was dropped. The hold repairs now
 give the SRAM clock pins an uncertainty of 35 ps, in place of 10, for the repair alone. The SRAM inputs end
 at +32 ps or more after routing, and the margin for all other ends stays at 10 ps.
 

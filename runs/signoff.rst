@@ -19,12 +19,12 @@ and then stalled.
 Both were missing entries, not design faults. The iteration field and bits 127 to 105 of a record are 0 in
 the base revision, and the byte-address bits of APB are ignored, as the interface document states. The 81
 crossings are the three handshake levels into their synchronizers, the two reset pins into their reset
-synchronizers, and the held address, write data, read data and error words. We listed each with its scheme.
+synchronizers, and the held address, write data, read data and error words. Each is now listed with its scheme.
 
 The run then stood for 30 minutes in the C++ compile of the testbench for the bench and gatesim checks, and
 the function run beside it had compiled its coverage build for 85 minutes. The generated C++ of the bench
 module is one file of 54 to 72 MB, because every task with a delay is inlined at each call site and the APB,
-counter and replay tasks call one another. We stopped both runs. The bench is being restructured so that each
+counter and replay tasks call one another. Both runs were stopped. The bench is being restructured so that each
 timed body exists once, and the function checks are open until then.
 
 Layout and logic checks, 2026-12-20 02:17, from ee50f50
