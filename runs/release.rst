@@ -229,3 +229,16 @@ Not run or open
 * The project's own checks ran once, in step 3, and not again beside the release runs.
 * The mutants check ran with its default draw only; the further seeds are in the working tree's runs
   (section Mutants of ``runs/signoff.rst``).
+
+After the release
+-----------------
+
+Later commits change neither the RTL, the constraints nor the layout, so both final DEFs and the hand-off
+views stand as released. They change the testbench (1fb884b: every cell changes last in some region, tied
+seeds at every place of the sorter), the tile clock test (8813136: pulses on the wrong edge and label gates
+in every core reset cycle; 158818e: it and the array test run in the simulator, and in CI) and add the
+schedule proofs (bd2f259, e7951bf). On those, design, bench, coverage and mutants were run again on both
+revisions with three draws (section Mutants of ``runs/signoff.rst``), and gatesim, which runs the bench on
+the netlists, on both revisions (16 of 16 items passed on each, runs of 20:12 and 20:43 at 3 threads). The
+power check runs the workload, whose stimulus did not change; it and the other checks were not run again.
+DRC ran on two further seeds of each final GDS (``runs/drc.rst``).
