@@ -13,19 +13,24 @@ check_run = $(OPENROAD) -threads $(CI_THREADS) -exit -no_init -no_splash
 
 include tools/equiv.mk
 
-.PHONY: ci ci-function ci-layout ci-early check-placed equiv-placed equiv-final equiv-eco check-floorplan check-targets scan-shift reset-xcheck
+.PHONY: ci ci-function ci-mutants ci-layout ci-early check-placed equiv-placed equiv-final equiv-eco check-floorplan check-targets scan-shift reset-xcheck
 
-# Two lanes side by side: the function checks of the sign-off command, and the layout to placement with the
-# checks of the placed design, then the model, case, proof, array, tile clock and label cell tests. Each step
-# of a lane runs only when the one before has passed. The threads are pinned, so that placement repeats
-# exactly, and the two lanes fill the machine's 15 cores.
+# Three lanes side by side: the sign-off command's function checks, its mutants check in a run of its own,
+# and the layout to placement with the checks of the placed design, then the model, case, proof, array, tile
+# clock and label cell tests. Each step of a lane runs only when the one before has passed. The threads are
+# pinned, so that placement repeats exactly. Their counts add up to 22 while the layout lane runs (its first
+# 7 minutes) and 14 after, but much of the work is serial: in a fresh clone make ci took 14.0 minutes and 75
+# minutes of CPU time, about 5 cores on average.
 CI_FUNCTION_THREADS ?= 7
 
 ci:
-	$(MAKE) -j 2 ci-function ci-layout
+	$(MAKE) -j 3 ci-function ci-mutants ci-layout
 
 ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_THREADS) --only lock,design,bench,coverage --out build/signoff/ci
+
+ci-mutants:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_THREADS) --only mutants --out build/signoff/ci_mutants
 
 ci-layout:
 	$(MAKE) place THREADS=$(CI_THREADS)
