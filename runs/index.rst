@@ -229,3 +229,15 @@ the diagnosis and the fix.
      - 
      - 
      - ``signoff.rst``
+   * - 2026-12-20 22:02 whole sign-off and own checks of both revisions on the changed testbench
+     - 97d24d3
+     - 6
+     - SIGNOFF PASS, both revisions
+     - +86.3, +85.1
+     - 0
+     - +8.4, +8.4
+     - 0
+     - 0
+     - 7,614, 7,628
+     - 55,370, 55,478
+     - ``signoff.rst``

@@ -294,3 +294,28 @@ in ``rtl/clu_regs.v`` line 319, the reset of the acknowledge synchronizer's seco
 stuck at 1 in the noise tables' sweep select and the bridge's ``bus_req`` stuck at 0 (control); seed 3's
 request-seen condition of ``cmd_write`` (control). Seed 2 also set aside an energy memory's ``test_en``
 term under the check's rule for a RAM's pins (which case of the rule applied, the report does not say).
+
+Whole runs on the changed testbench, 2026-12-20 22:02
+-----------------------------------------------------
+
+``make signoff SIGNOFF_LANES=2 SIGNOFF_THREADS=7`` on 97d24d3, beside the locked limits, with the layouts of
+both revisions up to date (final DEFs 5934860749e5... and c7c4c4b7756b..., as released), took 85 minutes:
+
+::
+
+    SIGNOFF PASS clu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS clu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    TARGETS PASS                                                   (both revisions)
+    SCAN PASS: 8347 bits compared over 16 chains                   (first revision)
+    SCAN PASS: 8492 bits compared over 16 chains                   (second revision)
+    PASS  rtl  284 samples, no unknown control output              (reset simulation, both revisions)
+    PASS  netlist  284 samples, no unknown control output
+    Verdict: EQUIVALENT (exit 0)                                   (routed netlist, both revisions)
+    3 passed, 0 failed                                             (tile clocks, both revisions)
+    PASS rank load and windows apart                               (both revisions)
+    PASS a rank load before every snapshot
+    Hand-off views PASS
+
+Every figure equals the record in ``runs/signoff.csv``: setup +86.3 and +85.1 ps, hold +8.4 ps at FF,
+power 60.019 and 59.863 mW, static drop 2.24%, latency 167 cycles, mutants 100% and 96.7% with 95% in
+control logic (default draw). The record was not renewed.
