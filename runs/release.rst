@@ -240,5 +240,7 @@ in every core reset cycle; 158818e: it and the array test run in the simulator, 
 schedule proofs (bd2f259, e7951bf). On those, design, bench, coverage and mutants were run again on both
 revisions with three draws (section Mutants of ``runs/signoff.rst``), and gatesim, which runs the bench on
 the netlists, on both revisions (16 of 16 items passed on each, runs of 20:12 and 20:43 at 3 threads). The
-power check runs the workload, whose stimulus did not change; it and the other checks were not run again.
-DRC ran on two further seeds of each final GDS (``runs/drc.rst``).
+power check runs the workload, whose stimulus did not change. DRC ran on two further seeds of each final
+GDS (``runs/drc.rst``). A whole ``make signoff`` on 97d24d3 then ran every check and every own check again
+on both revisions, all passing with the recorded figures (``runs/signoff.rst``, section Whole runs on the
+changed testbench).
