@@ -1,5 +1,13 @@
 # CLOCKS
-create_clock -name clk -period 1176 [get_ports clk]
+# The core clock's period in ps. Runs of the 1 GHz speed grade set CLK_PERIOD_PS to 1000.
+if {[info exists CLK_PERIOD_PS]} {
+    set clk_period $CLK_PERIOD_PS
+} elseif {[info exists ::env(CLK_PERIOD_PS)]} {
+    set clk_period $::env(CLK_PERIOD_PS)
+} else {
+    set clk_period 1176
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 35 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk pclk}]
@@ -76,10 +84,10 @@ set request [get_cells -hierarchical u_apb_bridge.bus_req*]
 set request_first [get_cells -hierarchical u_regs.*_sync.stage1*]
 set request_held [get_cells -hierarchical {u_apb_bridge.bus_addr* u_apb_bridge.bus_write* u_apb_bridge.bus_wdata*}]
 # The request level enters its synchronizer.
-set_max_delay 1176 -ignore_clock_latency -from $request -to $request_first
+set_max_delay $clk_period -ignore_clock_latency -from $request -to $request_first
 set_false_path -hold -from $request -to $request_first ;# asynchronous clocks, the synchronizer takes any phase
 # Address, write flag and write data are held while the request is up.
-set_max_delay 1176 -ignore_clock_latency -from $request_held -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from $request_held -to [get_clocks clk]
 set_false_path -hold -from $request_held -to [get_clocks clk] ;# held stable, read only after the request is seen
 
 # CORE TO APB
@@ -87,10 +95,10 @@ set answer [get_cells -hierarchical {u_regs.bus_ack* u_regs.bus_ready*}]
 set answer_first [get_cells -hierarchical u_apb_bridge.*_sync.stage1*]
 set answer_held [get_cells -hierarchical {u_regs.bus_rdata* u_regs.bus_error*}]
 # The acknowledge and ready levels enter their synchronizers.
-set_max_delay 1176 -ignore_clock_latency -from $answer -to $answer_first
+set_max_delay $clk_period -ignore_clock_latency -from $answer -to $answer_first
 set_false_path -hold -from $answer -to $answer_first ;# asynchronous clocks, the synchronizer takes any phase
 # Read data and error are held while the acknowledge is up.
-set_max_delay 1176 -ignore_clock_latency -from $answer_held -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from $answer_held -to [get_clocks pclk]
 set_false_path -hold -from $answer_held -to [get_clocks pclk] ;# held stable, read only after the acknowledge is seen
 
 # RESETS
@@ -101,8 +109,8 @@ set_input_delay 0 -clock pclk [get_ports presetn]
 set core_reset_first [get_cells -hierarchical u_core_reset_sync.stage1*]
 set apb_reset_first [get_cells -hierarchical u_apb_reset_sync.stage1*]
 # The core reset pin enters its synchronizer.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_first
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_first
 set_false_path -hold -from [get_ports rst_n] -to $core_reset_first ;# asynchronous pin, the synchronizer takes any phase
 # The APB reset pin enters its synchronizer.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports presetn] -to $apb_reset_first
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports presetn] -to $apb_reset_first
 set_false_path -hold -from [get_ports presetn] -to $apb_reset_first ;# asynchronous pin, the synchronizer takes any phase
