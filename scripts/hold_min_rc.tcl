@@ -36,25 +36,7 @@ set started [clock seconds]
 set scaler [file join [file dirname [file normalize [info script]]] scale_spef.py]
 file mkdir $out_dir
 
-proc read_text {file} {
-    set channel [open $file]
-    set text [read $channel]
-    close $channel
-    return $text
-}
-
-# The run's own scripts name what it read. Each such line is 'set ::so::NAME VALUE'.
-proc run_setting {script name} {
-    foreach line [split [read_text $script] \n] {
-        if {[regexp "^set ::so::$name (.*)\$" $line -> value]} {
-            if {[regexp {^\[list (.*)\]$} $value -> items]} {
-                return $items
-            }
-            return [lindex $value 0]
-        }
-    }
-    fail "$script sets no $name"
-}
+source [file join [file dirname [file normalize [info script]]] run_settings.tcl]
 
 set timing_script $run_dir/timing/$mode/$corner/sta.tcl
 if {![file exists $timing_script]} {
