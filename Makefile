@@ -6,7 +6,8 @@ include tools/tools.mk
 
 DESIGN_JSON := design.json
 # LAYOUT names the implementation that the layout targets build, each in a folder of its own: clu, the first
-# revision, or lp, the low-power derivative. The second revision is a script on the first one's layout.
+# revision, lp, the low-power derivative, or fast, its 1 GHz speed grade. The second revision is a script on
+# the first one's layout.
 LAYOUT ?= clu
 BUILD := build/$(LAYOUT)
 FINAL := $(BUILD)/final
@@ -40,13 +41,31 @@ LP_PATCH := lp/low_power.patch
 
 LP_PIN_PLACES := lp/pin_places.tcl
 
+# The 1 GHz speed grade: the derivative's RTL patched again in a copy, and laid out anew with the core clock at
+# 1.000 ns, in the derivative's slot. The derivative's pins are the second revision's, so it takes the same list.
+FAST := build/fast
+FAST_RTL := $(FAST)/rtl
+FAST_RTL_FILES := $(addprefix $(FAST_RTL)/,$(notdir $(RTL_FILES)))
+FAST_DESIGN_JSON := $(FAST)/design.json
+FAST_STAMPS := $(FAST)/stamps
+FAST_PATCH := fast/speed_grade.patch
+FAST_PERIOD_NS := 1.000
+
+# The constraints read the core clock's period from CLK_PERIOD_PS, and take 1176 ps where it is unset.
 ifeq ($(LAYOUT),lp)
 LAYOUT_DESIGN_JSON := $(LP_DESIGN_JSON)
 LAYOUT_RTL_FILES := $(LP_RTL_FILES)
 export PIN_PLACES := $(LP_PIN_PLACES)
+unexport CLK_PERIOD_PS
+else ifeq ($(LAYOUT),fast)
+LAYOUT_DESIGN_JSON := $(FAST_DESIGN_JSON)
+LAYOUT_RTL_FILES := $(FAST_RTL_FILES)
+export PIN_PLACES := $(LP_PIN_PLACES)
+export CLK_PERIOD_PS := 1000
 else
 LAYOUT_DESIGN_JSON := $(DESIGN_JSON)
 LAYOUT_RTL_FILES := $(RTL_FILES)
+unexport CLK_PERIOD_PS
 endif
 
 .PHONY: synth floorplan place picture cts route final gds layout_picture clean FORCE
@@ -78,6 +97,11 @@ endif
 
 ifneq ($(LAYOUT),lp)
 $(LP_STAMPS)/%.md5: FORCE
+	$(stamp)
+endif
+
+ifneq ($(LAYOUT),fast)
+$(FAST_STAMPS)/%.md5: FORCE
 	$(stamp)
 endif
 
@@ -217,6 +241,45 @@ $(LP)/final/clu.odb $(LP)/final/clu.def $(LP)/final/clu.v $(LP)/final/clu.gds &:
 	$(MAKE) LAYOUT=lp gds
 endif
 
+# 1 GHZ SPEED GRADE
+# The derivative's patched RTL is patched again in a copy, whose design description gives the 1.000 ns clock,
+# and the copy goes through synthesis and the whole layout flow in build/fast, in the derivative's slot.
+
+.PHONY: fast_rtl fast_synth fast_place fast fast_gds fast_picture
+
+fast_rtl: $(FAST_DESIGN_JSON)
+
+$(FAST_STAMPS)/fast_rtl.md5: $(LP_DESIGN_JSON) $(LP_RTL_FILES) $(FAST_PATCH)
+
+$(FAST_DESIGN_JSON): $(FAST_STAMPS)/fast_rtl.md5
+	rm -rf $(FAST_RTL)
+	mkdir -p $(FAST_RTL)
+	cp $(LP_RTL_FILES) $(FAST_RTL)/
+	patch -p1 --no-backup-if-mismatch -d $(FAST_RTL) < $(FAST_PATCH)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["files"] = [sys.argv[2] + "/" + f.split("/")[-1] for f in d["files"]]; d["clocks"][0].update(period_ns=float(sys.argv[3]), target_ns=float(sys.argv[3])); json.dump(d, open(sys.argv[4], "w"), indent=2)' $(LP_DESIGN_JSON) $(FAST_RTL) $(FAST_PERIOD_NS) $@
+
+$(FAST_RTL_FILES): $(FAST_DESIGN_JSON) ;
+
+ifneq ($(LAYOUT),fast)
+fast_synth: $(FAST_DESIGN_JSON)
+	$(MAKE) LAYOUT=fast synth
+
+fast_place: $(FAST_DESIGN_JSON)
+	$(MAKE) LAYOUT=fast place picture
+
+fast: $(FAST_DESIGN_JSON)
+	$(MAKE) LAYOUT=fast final
+
+fast_gds: $(FAST_DESIGN_JSON)
+	$(MAKE) LAYOUT=fast gds
+
+fast_picture: $(FAST_DESIGN_JSON)
+	$(MAKE) LAYOUT=fast layout_picture
+
+$(FAST)/final/clu.odb $(FAST)/final/clu.def $(FAST)/final/clu.v $(FAST)/final/clu.gds &: FORCE
+	$(MAKE) LAYOUT=fast gds
+endif
+
 # PICTURES
 $(BUILD)/placement.png: $(BUILD)/placed.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
@@ -225,7 +288,7 @@ $(FINAL)/layout.png: $(FINAL)/clu.def flow/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/layout_picture.tcl 2>&1 | tee $(LOGS)/layout_picture.log
 
 clean::
-	rm -rf $(BASE) $(ECO) $(LP)
+	rm -rf $(BASE) $(ECO) $(LP) $(FAST)
 
 -include tests/tests.mk
 include ci.mk

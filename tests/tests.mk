@@ -6,7 +6,7 @@ CASES_CHECK := build/model/cases_check
 
 .PHONY: test-model test-cases test-array test-array-eco test-array-verilator test-clocks test-clocks-eco \
 	test-clocks-verilator test-proofs test-proofs-eco test-array-lp test-clocks-lp test-proofs-lp \
-	test-sram-clocks
+	test-sram-clocks test-array-fast test-clocks-fast test-proofs-fast
 
 test-model:
 	$(TCLSH) tests/model/model_test.tcl
@@ -33,6 +33,9 @@ test-array-eco: build/eco/design.json
 test-array-lp: build/lp/design.json
 	ARRAY_SIM="$(SIM) $(SIM_FLAGS)" TCLSH=$(TCLSH) tests/array/run.sh -sim -rtl build/lp/rtl -revision 2
 
+test-array-fast: build/fast/design.json
+	ARRAY_SIM="$(SIM) $(SIM_FLAGS)" TCLSH=$(TCLSH) tests/array/run.sh -sim -rtl build/fast/rtl -revision 2 -copies 4
+
 # The top-level bench with probes in the tile clock gates. The sign-off bench cannot hold them, because binding
 # into the design counts as reaching inside it, so they run here on the RTL of each revision.
 test-clocks:
@@ -43,6 +46,9 @@ test-clocks-eco: build/eco/design.json
 
 test-clocks-lp: build/lp/design.json
 	CLOCKS_SIM="$(SIM) $(SIM_FLAGS)" tests/clocks/run.sh -sim -rtl build/lp/rtl
+
+test-clocks-fast: build/fast/design.json
+	CLOCKS_SIM="$(SIM) $(SIM_FLAGS)" tests/clocks/run.sh -sim -rtl build/fast/rtl
 
 test-clocks-verilator:
 	VERILATOR=$(VERILATOR) tests/clocks/run.sh
@@ -57,7 +63,11 @@ test-proofs-eco: build/eco/design.json
 test-proofs-lp: build/lp/design.json
 	SBY=$(SBY) tests/proofs/run.sh -rtl build/lp/rtl
 
+test-proofs-fast: build/fast/design.json
+	SBY=$(SBY) tests/proofs/run.sh -rtl build/fast/rtl
+
 # The low-power derivative's SRAM clock gates on a netlist, and on two copies with a broken gate that must fail.
+# SRAM_CLOCKS_NETLIST=build/fast/final/clu.v checks the speed grade's.
 SRAM_CLOCKS_NETLIST ?= build/lp/final/clu.v
 
 test-sram-clocks:

@@ -30,6 +30,13 @@ logic clk = 1'b0;
 always #5 clk = ~clk;
 
 // DUT
+// The speed grade's array takes boundary_mode in equal copies, one for each tile column.
+`ifdef ARRAY_MODE_COPIES
+localparam int MODE_COPIES = `ARRAY_MODE_COPIES;
+`else
+localparam int MODE_COPIES = 1;
+`endif
+
 logic                 rst_n = 1'b0;
 logic                 test_en = 1'b0;
 logic [1:0]           boundary_mode = 2'd0;
@@ -46,12 +53,15 @@ wire  [CELLS*5-1:0]   snap_label;
 wire                  all_clear;
 
 clu_label_array #(
+`ifdef ARRAY_MODE_COPIES
+    .MODE_COPIES(MODE_COPIES),
+`endif
     .ETA_ROWS(ETA_ROWS)
 ) u_dut (
     .clk(clk),
     .rst_n(rst_n),
     .test_en(test_en),
-    .boundary_mode(boundary_mode),
+    .boundary_mode({MODE_COPIES{boundary_mode}}),
     .class_we(class_we),
     .class_beat(class_beat),
     .class_data(class_data),

@@ -1,11 +1,12 @@
 #!/bin/bash
-# Usage: tests/array/run.sh [-sim] [-ports] [-rtl DIR] [-revision N] [-rows N] [CASE_FOLDER...]
+# Usage: tests/array/run.sh [-sim] [-ports] [-rtl DIR] [-revision N] [-copies N] [-rows N] [CASE_FOLDER...]
 #   no folders: the committed array cases at 6 rows, then cases generated for 7 and 8 rows
 #     (revision 2: the committed cases at 6 rows only; -rows N: that row count only)
 #   -rtl DIR: take the array's modules from DIR (relative to the repository) instead of rtl, for example build/eco/rtl
 #   -revision N: check the tile clock gates as revision N enables them (1 frozen RTL, 2 late change)
 #   -sim: run in the simulator given by ARRAY_SIM (from $(SIM) in the make fragment) instead of Verilator
 #   -ports: check snap_label and all_clear only, without reading the cells' registers
+#   -copies N: give the array boundary_mode in N equal copies (the speed grade takes 4)
 #   ARRAY_DUT_DIRS: folders searched for the array's modules, rtl by default
 #   ARRAY_CELL_NAMES: "LABEL CLASS FLAG" register names inside clu_label_cell, when they differ from the testbench's
 #   ARRAY_JOBS: Verilator build jobs, 4 by default
@@ -35,6 +36,7 @@ while [ $# -gt 0 ]; do
         -ports) defines+=(+define+ARRAY_PORTS_ONLY); shift ;;
         -rtl) rtl_dirs=${2:?-rtl needs a folder}; shift 2 ;;
         -revision) revision=${2:?-revision needs a number}; shift 2 ;;
+        -copies) defines+=(+define+ARRAY_MODE_COPIES="${2:?-copies needs a number}"); shift 2 ;;
         *) folders+=("$1"); shift ;;
     esac
 done
