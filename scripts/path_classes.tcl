@@ -20,33 +20,12 @@ set routed [expr {$spef ne "placement"}]
 if {$routed} {
     set spef [file normalize $spef]
 }
-set listed 3
 file mkdir $out_dir
 
 source [file join [file dirname [file normalize [info script]]] run_settings.tcl]
 
-set timing_script $run_dir/timing/func/SS/sta.tcl
-if {![file exists $timing_script]} {
-    fail "no SS timing of mode func in $run_dir"
-}
-set libraries [run_setting $timing_script libs]
-set constraints [run_setting $timing_script sdc]
-set root [run_setting $timing_script root]
-set lefs [run_setting $run_dir/layout/export.tcl lefs]
-
 # DESIGN
-suppress_message STA 1212
-foreach library $libraries {
-    read_liberty $library
-}
-if {[file extension $def] eq ".odb"} {
-    read_db $def
-} else {
-    foreach lef $lefs {
-        read_lef $lef
-    }
-    read_def $def
-}
+lassign [read_run_layout $run_dir SS $def] constraints root
 if {$routed} {
     read_spef $spef
     set ::clock_tree_built 1
@@ -98,6 +77,7 @@ proc path_class {start end} {
             return $name
         }
     }
+    return other
 }
 
 # Each endpoint's worst path, down to 50 ps of slack. Failing endpoints are counted by class, with the worst

@@ -17,3 +17,25 @@ proc run_setting {script name} {
     }
     fail "$script sets no $name"
 }
+
+# A run's libraries of one corner in function mode, and a layout: a DEF with the run's technology views, or
+# a database. Returns the run's constraint files and the folder that they are read from.
+proc read_run_layout {run_dir corner layout} {
+    set timing_script $run_dir/timing/func/$corner/sta.tcl
+    if {![file exists $timing_script]} {
+        fail "no $corner timing of mode func in $run_dir"
+    }
+    suppress_message STA 1212
+    foreach library [run_setting $timing_script libs] {
+        read_liberty $library
+    }
+    if {[file extension $layout] eq ".odb"} {
+        read_db $layout
+    } else {
+        foreach lef [run_setting $run_dir/layout/export.tcl lefs] {
+            read_lef $lef
+        }
+        read_def $layout
+    }
+    return [list [run_setting $timing_script sdc] [run_setting $timing_script root]]
+}
