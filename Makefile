@@ -343,14 +343,15 @@ SIGNOFF_LANES ?= 1
 SIGNOFF_OUT := build/signoff/clu
 SIGNOFF_ECO_OUT := build/signoff/clu_eco
 SIGNOFF_LP_OUT := build/signoff/clu_lp
+SIGNOFF_FAST_OUT := build/signoff/clu_fast
 SIGNOFF_RECORD ?=
 SIGNOFF_FLAGS ?= $(SIGNOFF_RECORD)
 
-.PHONY: signoff signoff-first signoff-second signoff-lp
+.PHONY: signoff signoff-first signoff-second signoff-lp signoff-fast
 
-signoff: gds layout_picture eco_synth eco_gds eco_picture lp_gds lp_picture views
+signoff: gds layout_picture eco_synth eco_gds eco_picture lp_gds lp_picture fast_gds fast_picture views
 	status=0; \
-	$(MAKE) -j $(SIGNOFF_LANES) signoff-first signoff-second signoff-lp || status=1; \
+	$(MAKE) -j $(SIGNOFF_LANES) signoff-first signoff-second signoff-lp signoff-fast || status=1; \
 	$(MAKE) check-views || status=1; \
 	exit $$status
 
@@ -414,4 +415,17 @@ signoff-lp:
 	$(MAKE) test-clocks-lp || status=1; \
 	$(MAKE) test-proofs-lp || status=1; \
 	$(MAKE) test-sram-clocks || status=1; \
+	exit $$status
+
+# The speed grade's lane: its own checks run under LAYOUT=fast, which gives the constraints the 1.000 ns clock.
+signoff-fast:
+	status=0; \
+	signoff run signoff/clu_fast.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_FAST_OUT) || status=1; \
+	$(MAKE) LAYOUT=fast check-targets TARGETS_CONFIG=signoff/clu_fast.toml TARGETS_OUT=$(FAST)/targets || status=1; \
+	$(MAKE) check-slot-fast || status=1; \
+	$(MAKE) scan-shift FINAL_NETLIST=$(FAST)/final/clu.v SCAN_OUT=$(FAST)/scan_shift || status=1; \
+	RTL_DIR=$(FAST_RTL) $(MAKE) reset-xcheck XCHECK_NETLIST=$(FAST)/final/clu.v XCHECK_OUT=$(FAST)/reset_xcheck || status=1; \
+	$(MAKE) LAYOUT=fast equiv-final || status=1; \
+	$(MAKE) test-array-fast test-clocks-fast test-proofs-fast || status=1; \
+	$(MAKE) test-sram-clocks SRAM_CLOCKS_NETLIST=$(FAST)/final/clu.v || status=1; \
 	exit $$status

@@ -13,27 +13,34 @@ check_run = $(OPENROAD) -threads $(CI_THREADS) -exit -no_init -no_splash
 
 include tools/equiv.mk
 
-.PHONY: ci ci-function ci-mutants ci-layout ci-lp ci-early check-slot check-placed equiv-placed equiv-final equiv-eco check-floorplan check-targets scan-shift reset-xcheck
+.PHONY: ci ci-function ci-mutants ci-layout ci-derivatives ci-lp ci-fast ci-early check-slot check-slot-fast check-placed equiv-placed equiv-final equiv-eco check-floorplan check-targets scan-shift reset-xcheck
 
-# Three lanes side by side: the sign-off command's function checks, its mutants check in a run of its own,
-# and the layout to placement with the checks of the placed design, then the model, case, proof, array, tile
-# clock and label cell tests. Each step of a lane runs only when the one before has passed. The threads are
-# pinned, so that placement repeats exactly. Their counts add up to 22 while the layout lane runs (its first
-# 7 minutes) and 14 after, but much of the work is serial: in a fresh clone make ci took 14.0 minutes and 75
-# minutes of CPU time, about 5 cores on average.
+# Four lanes side by side: the sign-off command's function checks, its mutants check in a run of its own, the
+# layout to placement with the checks of the placed design, then the model, case, proof, array, tile clock
+# and label cell tests, and the derivatives' lane. Each step of a lane runs only when the one before has
+# passed. The threads are pinned, so that placement repeats exactly. The mutants run is the longest lane
+# (17 minutes of the 17.1 that .ci/run took with four lanes).
 CI_FUNCTION_THREADS ?= 7
 
-CI_LP_THREADS ?= 4
+CI_DERIVATIVE_THREADS ?= 2
 
 ci:
-	$(MAKE) -j 4 ci-function ci-mutants ci-layout ci-lp
+	$(MAKE) -j 4 ci-function ci-mutants ci-layout ci-derivatives
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_THREADS) --only lock,design,bench,coverage --out build/signoff/ci
 
-# The low-power derivative's design and bench checks, on its patched RTL.
+# The design and bench checks of the low-power derivative and of its 1 GHz speed grade, each on its patched
+# RTL, side by side in one lane. The speed grade's RTL is made from the derivative's, so both copies are made
+# first.
+ci-derivatives: fast_rtl
+	$(MAKE) -j 2 ci-lp ci-fast
+
 ci-lp: lp_rtl
-	$(SIGNOFF) run signoff/clu_lp.toml -j $(CI_LP_THREADS) --only design,bench --out build/signoff/ci_lp
+	$(SIGNOFF) run signoff/clu_lp.toml -j $(CI_DERIVATIVE_THREADS) --only design,bench --out build/signoff/ci_lp
+
+ci-fast: fast_rtl
+	$(SIGNOFF) run signoff/clu_fast.toml -j $(CI_DERIVATIVE_THREADS) --only design,bench --out build/signoff/ci_fast
 
 ci-mutants:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_THREADS) --only mutants --out build/signoff/ci_mutants
@@ -64,6 +71,10 @@ check-floorplan:
 # wiring.
 check-slot:
 	python3 scripts/check_slot.py $(ECO_FINAL)/clu.def $(LP)/final/clu.def
+
+# The speed grade in the derivative's slot.
+check-slot-fast:
+	python3 scripts/check_slot.py $(LP)/final/clu.def $(FAST)/final/clu.def
 
 # ROUTED DESIGN
 # DEF and SDC come from the sign-off configuration. SPEF=FILE takes parasitics from a file instead of

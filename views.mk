@@ -1,8 +1,9 @@
 # HAND-OFF VIEWS
 # Each revision's folder holds its abstract, and for each mode its timing models and constraints at both
 # corners, with copies of its GDS, netlist and parasitics. Every mode and corner is timed in a session of its
-# own. The folder view_checks beside it keeps what the check compares the views with.
-VIEW_REVISIONS := clu eco lp
+# own. The folder view_checks beside it keeps what the check compares the views with. The speed grade's
+# sessions read the constraints with the 1.000 ns clock.
+VIEW_REVISIONS := clu eco lp fast
 VIEW_MODES := func scan_shift
 VIEW_CORNERS := slow fast
 VIEW_FILES := clu.lef clu.v clu.gds clu_slow.spef clu_fast.spef \
@@ -18,6 +19,8 @@ VIEW_LOGS := build/clu/logs
 views: $(foreach revision,$(VIEW_REVISIONS),$(addprefix build/$(revision)/views/,$(VIEW_FILES)) \
     $(addprefix build/$(revision)/view_checks/,$(VIEW_CHECK_FILES)))
 
+view_period = $(if $(filter fast,$*),CLK_PERIOD_PS=1000)
+
 # TIMING SESSIONS
 # A session writes the model and constraints of its mode and corner, with a plain model, the port slacks of
 # sign-off and the environment for the check. The slow session of a mode also writes its inner exceptions,
@@ -28,11 +31,12 @@ build/%/views/clu_$(1)_$(2).lib build/%/views/clu_$(1)_$(2).sdc build/%/view_che
 build/%/view_checks/clu_$(1)_$(2)_ports_signoff.txt build/%/view_checks/clu_$(1)_$(2)_environment.sdc $(3): \
         build/%/final/clu.odb constraints/clu_$(1).sdc $(VIEW_INPUTS)
 	@mkdir -p $(VIEW_LOGS)
-	VIEW_REVISION=$$* VIEW_MODE=$(1) VIEW_CORNER=$(2) $$(call pnr_run,flow/views.tcl,$(VIEW_LOGS)/views_$$*_$(1)_$(2).log)
+	$$(view_period) VIEW_REVISION=$$* VIEW_MODE=$(1) VIEW_CORNER=$(2) \
+	    $$(call pnr_run,flow/views.tcl,$(VIEW_LOGS)/views_$$*_$(1)_$(2).log)
 
 build/%/view_checks/clu_$(1)_$(2)_ports_handoff.txt: build/%/views/clu_$(1)_$(2).sdc build/%/views/clu_$(1)_inner.sdc \
         build/%/view_checks/clu_$(1)_$(2)_environment.sdc flow/views_ports.tcl $(VIEW_INPUTS)
-	VIEW_REVISION=$$* VIEW_MODE=$(1) VIEW_CORNER=$(2) \
+	$$(view_period) VIEW_REVISION=$$* VIEW_MODE=$(1) VIEW_CORNER=$(2) \
 	    $$(call pnr_run,flow/views_ports.tcl,$(VIEW_LOGS)/views_ports_$$*_$(1)_$(2).log)
 endef
 

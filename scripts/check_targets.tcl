@@ -73,7 +73,7 @@ item "slvt share" {
 item utilization {
     lassign [utilization $block] percent core_area
     set bound $target(routed_utilization_pct)
-    if {$config_file in [list $target(late_change_config) $target(derivative_config)]} {
+    if {$config_file in [list $target(late_change_config) $target(derivative_config) $target(speed_grade_config)]} {
         set bound $target(late_change_utilization_pct)
     }
     judge [expr {$percent <= $bound}] utilization [format "%.2f%% of %.0f um2 (at most %.1f%%)" $percent $core_area $bound]

@@ -14,6 +14,8 @@ set target(late_change_utilization_pct) 52.1
 # The low-power derivative fits the second revision's slot, and keeps its bound. Its 26 gates and 64 small leaf
 # buffers take about 0.05 points.
 set target(derivative_config) signoff/clu_lp.toml
+# The 1 GHz speed grade fits the same slot under the same bound.
+set target(speed_grade_config) signoff/clu_fast.toml
 
 # MACROS
 # The fakeram pins lie on one vertical edge in M4, so the macros are never turned by 90 degrees.
