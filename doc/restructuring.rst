@@ -111,3 +111,24 @@ as built with its clock gates. The model leaves non-counting and missing neighbo
 the specification does. On 2026-12-20 the test passed its nine cases at 6, 7 and 8 rows with 1,816,031
 checks and no mismatch, with the simulator build limited to three jobs. The same run with the reference
 cell in place of the label cell also passed, which ties the reference's offered 31 to the model.
+
+Neighbour mode copies in the speed grade
+----------------------------------------
+
+The neighbour mode selects, in the two rows at the boundary, which labels of the facing row a cell reads
+(specification, section Window). The stream input samples the NEIGHBOR_MODE register into one 2-bit register
+at each accepted region, and in the released revisions that register drives the selects of all 64 boundary
+cells, 640 multiplexer inputs in all. At 1 GHz its path into the minimum missed by 82 ps on the derivative's
+routed layout, most of it in the fan-out from one far register.
+
+The speed grade (``fast/speed_grade.patch``) keeps four copies of that register in the stream input, and
+tile column t of the array reads copy t. Every copy has the same data input (NEIGHBOR_MODE), the same load
+enable (the accept strobe) and the same synchronous reset, so the four hold the same value in every cycle,
+and the value that every cell reads in any cycle is the one the single register held. The minimum, the
+labels and the flags are therefore those of the derivative, cycle for cycle. Only the placement of the
+select's source changes: each copy sits by the 16 cells of its tile column.
+
+The array test takes the copies with ``-copies 4`` (``make test-array-fast``) and passes its three cases at
+6 rows. On a copy of the speed grade's RTL whose boundary row below read the mode bit of the row above, it
+reported mismatches from line 138 of the first case and failed two of the three cases. The schedule proofs
+passed on the speed grade's RTL (``make test-proofs-fast``), each bad copy failing as it must.
