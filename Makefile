@@ -56,16 +56,17 @@ ifeq ($(LAYOUT),lp)
 LAYOUT_DESIGN_JSON := $(LP_DESIGN_JSON)
 LAYOUT_RTL_FILES := $(LP_RTL_FILES)
 export PIN_PLACES := $(LP_PIN_PLACES)
-unexport CLK_PERIOD_PS
+unexport CLK_PERIOD_PS FLOW_VARIANT
 else ifeq ($(LAYOUT),fast)
 LAYOUT_DESIGN_JSON := $(FAST_DESIGN_JSON)
 LAYOUT_RTL_FILES := $(FAST_RTL_FILES)
 export PIN_PLACES := $(LP_PIN_PLACES)
 export CLK_PERIOD_PS := 1000
+export FLOW_VARIANT := fast
 else
 LAYOUT_DESIGN_JSON := $(DESIGN_JSON)
 LAYOUT_RTL_FILES := $(RTL_FILES)
-unexport CLK_PERIOD_PS
+unexport CLK_PERIOD_PS FLOW_VARIANT
 endif
 
 .PHONY: synth floorplan place picture cts route final gds layout_picture clean FORCE

@@ -181,7 +181,22 @@ while {[llength $pending]} {
             continue
         }
         set below [output_net $inst]
-        if {[[[[lindex [loads_of $below] 0] getInst] getMaster] isSequential]} {
+        if {$sram_register_leaves} {
+            # A leaf drives flip-flops alone. The walk goes on below every other buffer and passes the gates by,
+            # since a buffer that also feeds a gate sits one gate stage early.
+            set flops 1
+            foreach load [loads_of $below] {
+                set master [[$load getInst] getMaster]
+                if {![$master isSequential] || [string match ICG* [$master getName]]} {
+                    set flops 0
+                }
+            }
+            if {$flops} {
+                lappend leaves $inst
+            } else {
+                lappend pending $below
+            }
+        } elseif {[[[[lindex [loads_of $below] 0] getInst] getMaster] isSequential]} {
             lappend leaves $inst
         } else {
             lappend pending $below
@@ -203,6 +218,13 @@ foreach {inst load} $sram_loads {
         }
     }
     lassign [$nearest getLocation] leaf_x leaf_y
+    if {$sram_register_leaves} {
+        puts [format "SRAM clock: %s on the input of leaf %s, %.1f um from the pin" [$inst getName] \
+            [$nearest getName] [to_um $best]]
+        if {[to_um $best] > $sram_leaf_reach} {
+            error "the nearest register leaf of [$inst getName] is [format %.1f [to_um $best]] um away"
+        }
+    }
     set location [list [expr {round($pin_x + ($leaf_x - $pin_x) * $sram_buffer_share)}] \
         [expr {round($pin_y + ($leaf_y - $pin_y) * $sram_buffer_share)}]]
     if {$load eq $pin} {

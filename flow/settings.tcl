@@ -131,6 +131,14 @@ set sram_clock_buffer BUFx16f_ASAP7_75t_SL
 # about 30, as the buffer does.
 set sram_gate_cell ICGx8DC_ASAP7_75t_SL
 set sram_buffer_share 0.25     ;# of the way from the SRAM clock pin to the nearest leaf buffer
+# The speed grade (FLOW_VARIANT fast) takes the nearest leaf that drives flip-flops alone. A leaf that feeds
+# tile or accumulator gates sits one gate earlier, and in its first layout both energy memories, next to the
+# array, took their clock 40 ps before the registers. The released layouts keep the rule that they were built
+# with, so that they rebuild as released. A leaf farther than the reach stops the stage, since its wire
+# would delay the macro's clock and its read paths.
+set flow_variant [expr {[info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : ""}]
+set sram_register_leaves [expr {$flow_variant eq "fast"}]
+set sram_leaf_reach 80.0       ;# um, about 12 ps of wire at the slow corner
 
 # REPAIR AFTER THE TREE
 set setup_margin 30            ;# ps, kept for routing
