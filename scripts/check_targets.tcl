@@ -150,6 +150,8 @@ item "clock arrivals" {
     sta::find_timing -full_update
     set sinks [get_pins -hierarchical -filter "is_register_clock==1"]
     set arrivals [dict create]
+    set sram_arrivals [dict create]
+    set register_arrivals [dict create]
     set missing {}
     foreach pin $sinks {
         set found {}
@@ -164,8 +166,14 @@ item "clock arrivals" {
                 set corner [lindex $words 1]
                 set clock [lindex $words 3]
                 if {$corner in $corners} {
-                    dict lappend arrivals "$corner $clock" [expr {[$path arrival] * 1e12}]
+                    set arrival [expr {[$path arrival] * 1e12}]
+                    dict lappend arrivals "$corner $clock" $arrival
                     dict set found $corner 1
+                    if {$clock eq "clk" && [regexp {/clk$} [get_full_name $pin]]} {
+                        dict set sram_arrivals $corner [get_full_name $pin] $arrival
+                    } elseif {$clock eq "clk"} {
+                        dict lappend register_arrivals $corner $arrival
+                    }
                 }
             }
             $paths finish
@@ -248,6 +256,32 @@ item "gate enables" {
     judge [expr {$worst >= $target(gate_enable_allowance_ps)}] "gate enables" \
         [format "window strobe to %d tile gates: worst slow slack %.0f ps at %s (at least %.0f ps); all-clear register %.0f um from the strobe's" \
             [llength $pins] $worst $worst_pin $target(gate_enable_allowance_ps) $apart]
+}
+
+# SRAM CLOCK ARRIVAL
+# The speed grade hangs each SRAM's clock gate on the input net of a leaf buffer that drives flip-flops alone,
+# so the macro's clock comes after the earliest register's. A gate hung one stage higher, beside a buffer
+# that feeds clock gates, brings it before them.
+if {$config_file eq $target(speed_grade_config)} {
+    item "sram clock arrival" {
+        set faults {}
+        set figures {}
+        foreach corner $corners {
+            if {![dict exists $sram_arrivals $corner] || [dict size [dict get $sram_arrivals $corner]] != $target(srams)} {
+                error "no arrival at the $target(srams) SRAM clock pins at the $corner corner"
+            }
+            set earliest_register [tcl::mathfunc::min {*}[dict get $register_arrivals $corner]]
+            set earliest_sram [tcl::mathfunc::min {*}[dict values [dict get $sram_arrivals $corner]]]
+            dict for {pin arrival} [dict get $sram_arrivals $corner] {
+                if {$arrival < $earliest_register} {
+                    lappend faults [format "%s %.0f ps at %s" $pin $arrival $corner]
+                }
+            }
+            lappend figures [format "%s: SRAMs from %.0f ps, registers from %.0f ps" $corner $earliest_sram $earliest_register]
+        }
+        judge [expr {[llength $faults] == 0}] "sram clock arrival" \
+            "[join $figures {; }][expr {[llength $faults] ? ", before every register: [first_few $faults]" : ""}]"
+    }
 }
 
 finish TARGETS

@@ -16,6 +16,7 @@ set target(late_change_utilization_pct) 52.1
 set target(derivative_config) signoff/clu_lp.toml
 # The 1 GHz speed grade fits the same slot under the same bound.
 set target(speed_grade_config) signoff/clu_fast.toml
+set target(srams) 10
 
 # MACROS
 # The fakeram pins lie on one vertical edge in M4, so the macros are never turned by 90 degrees.
