@@ -7,7 +7,8 @@ calorimeter cells of one region at a time from the router, marks seed and growth
 table, grows labelled clusters over a fixed window of 20 iterations and sends up to 16 cluster records
 per region to the merger. It is one flat block, ``clu``, on ASAP7 at 850 MHz, with about 50,000 placed
 cells and ten SRAM macros. Each slice serves eight fixed regions in turn, and the block accepts a new
-region every 96 cycles.
+region every 96 cycles. A low-power derivative and its 1 GHz speed grade share the block's slot (sections
+Low-power derivative and 1 GHz speed grade).
 
 This document is the specification. The ports, registers and their timing are in the Oristano-CLU
 interface document, and the faults found in the plan with their tests are in the design review table.
@@ -845,6 +846,34 @@ An accumulator's registers spread over the summer, so its gate drives four small
 accumulator's registers together in its chain, in their own location order, because chain neighbours on
 other leaves would need a hold buffer on nearly every link. The derivative fits the second revision's
 outline and is held to its utilization bound of 52.1%, since the gates and leaves take about 0.05 points.
+
+1 GHz speed grade
+=================
+
+Release 1.2 adds a speed grade of the low-power derivative, ``clu_fast``, with ``clk`` at 1.000 ns
+(1 GHz) in functional mode. Its function at the ports and registers is the derivative's, cycle for cycle, and
+so are the latency of 167 cycles, the region interval of 96 cycles, the outline, pins, macro places and
+supply straps, and the power limit of 45.0 mW on the workload's region traffic. Scan shift and ``pclk`` keep
+their 10 ns.
+
+The port budgets keep their times: the cell stream arrives 530 ps after the clock, records leave with 470 ps
+to spare, and APB keeps 4.5 ns each way. At 1.000 ns the block's own share of an input path is therefore 470
+ps and of an output path 530 ps. Every crossing between ``pclk`` and ``clk`` and every reset pin path is held
+to one ``clk`` period, 1.000 ns. The constraints take the period from ``CLK_PERIOD_PS``, which the speed
+grade's runs set to 1000.
+
+The speed grade changes the derivative's RTL in two places (``fast/speed_grade.patch``), both cycle-exact:
+
+* Each summer lane adds only the lanes above it, whose join bits are the only ones that can be set, as one
+  masked sum. The derivative's loop chose each addend in turn, so the lane sum was a chain of adders.
+* The stream input keeps the neighbour mode in four equal copies, and tile column t of the label array
+  reads copy t (restructuring notes, section Neighbour mode copies in the speed grade).
+
+The copy is synthesized and laid out at 1.000 ns in its own build folder, on the derivative's floorplan
+settings and pins. Timing repair puts SLVT cells where paths need them, within the 32% share. The clock tree
+is the derivative's, with one rule made exact: each SRAM's clock gate is fed from the input net of the
+nearest leaf buffer that drives flip-flops alone, and a buffer that feeds any clock gate is not such a leaf,
+since it stands one gate stage earlier. A leaf more than 80 um from the macro's clock pin stops the layout.
 
 RTL freeze
 ==========
