@@ -381,6 +381,18 @@ proc commands_named {commands name} {
 }
 
 # Real clocks of a set of commands, {name period}.
+# The sign-off constraints of a revision and mode, with the core clock's period that its runs give them: the
+# CLK_PERIOD_PS of its sign-off configuration, or the constraints' own default.
+proc signoff_commands {revision mode} {
+    set configs {clu signoff/clu.toml eco signoff/clu_eco.toml lp signoff/clu_lp.toml fast signoff/clu_fast.toml}
+    set sdc constraints/clu_$mode.sdc
+    if {![regexp {CLK_PERIOD_PS\s*=\s*"(\d+)"} [read_text [dict get $configs $revision]] -> period] &&
+        ![regexp {set clk_period (\d+)} [read_text $sdc] -> period]} {
+        error "no clk period for $revision in its configuration or in $sdc"
+    }
+    return [lmap command [sdc_commands $sdc] {string map [list {$clk_period} $period] $command}]
+}
+
 proc clock_periods {commands} {
     set clocks [dict create]
     foreach command [commands_named $commands create_clock] {
@@ -562,7 +574,7 @@ foreach folder $argv {
             if {[llength $models] != 2} {
                 error "no models"
             }
-            set signoff [sdc_commands constraints/clu_$mode.sdc]
+            set signoff [signoff_commands $revision $mode]
             set periods [clock_periods $signoff]
             set cases [case_values $signoff]
             if {![dict size $periods] || ![dict size $cases]} {
@@ -654,7 +666,7 @@ foreach folder $argv {
             if {[llength $models] != 2} {
                 error "no models"
             }
-            set signoff [sdc_commands constraints/clu_$mode.sdc]
+            set signoff [signoff_commands $revision $mode]
             set wanted [bounds $signoff]
             set waived [waived_holds $signoff]
             set inner [sdc_commands $folder/clu_${mode}_inner.sdc]
