@@ -83,10 +83,11 @@ layout_picture: $(FINAL)/layout.png
 
 # CONTENT STAMPS
 # A stage runs again only when the content of one of its inputs, or a tool's version, has changed.
-# Each stamp holds the sums of its inputs and is rewritten only when they differ.
+# Each stamp holds the sums of its inputs and is rewritten only when they differ. Layouts built side by side
+# check the same stamps, so each check writes a file of its own first.
 stamp = @mkdir -p $(@D); \
-	{ echo '$(TOOL_VERSIONS)'; md5sum $(sort $(filter-out FORCE,$^)); } > $@.new; \
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	{ echo '$(TOOL_VERSIONS)'; md5sum $(sort $(filter-out FORCE,$^)); } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(STAMPS)/%.md5: FORCE
 	$(stamp)
@@ -232,13 +233,16 @@ lp_place: $(LP_DESIGN_JSON)
 lp: $(LP_DESIGN_JSON)
 	$(MAKE) LAYOUT=lp final
 
-lp_gds: $(LP_DESIGN_JSON)
-	$(MAKE) LAYOUT=lp gds
+lp_gds: $(LP)/final/clu.gds
 
-lp_picture: $(LP_DESIGN_JSON)
+lp_picture: $(LP)/final/layout.png
+
+$(LP)/final/layout.png: $(LP)/final/clu.def flow/layout_picture.tcl
 	$(MAKE) LAYOUT=lp layout_picture
 
-$(LP)/final/clu.odb $(LP)/final/clu.def $(LP)/final/clu.v $(LP)/final/clu.gds &: FORCE
+# Every target that needs the layout goes through this one rule, and the RTL copies are made here, once, so
+# that layouts built side by side never build one folder or make one copy twice at the same time.
+$(LP)/final/clu.odb $(LP)/final/clu.def $(LP)/final/clu.v $(LP)/final/clu.gds &: $(LP_DESIGN_JSON) FORCE
 	$(MAKE) LAYOUT=lp gds
 endif
 
@@ -271,13 +275,14 @@ fast_place: $(FAST_DESIGN_JSON)
 fast: $(FAST_DESIGN_JSON)
 	$(MAKE) LAYOUT=fast final
 
-fast_gds: $(FAST_DESIGN_JSON)
-	$(MAKE) LAYOUT=fast gds
+fast_gds: $(FAST)/final/clu.gds
 
-fast_picture: $(FAST_DESIGN_JSON)
+fast_picture: $(FAST)/final/layout.png
+
+$(FAST)/final/layout.png: $(FAST)/final/clu.def flow/layout_picture.tcl
 	$(MAKE) LAYOUT=fast layout_picture
 
-$(FAST)/final/clu.odb $(FAST)/final/clu.def $(FAST)/final/clu.v $(FAST)/final/clu.gds &: FORCE
+$(FAST)/final/clu.odb $(FAST)/final/clu.def $(FAST)/final/clu.v $(FAST)/final/clu.gds &: $(FAST_DESIGN_JSON) FORCE
 	$(MAKE) LAYOUT=fast gds
 endif
 
