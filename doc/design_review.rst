@@ -8,9 +8,12 @@ before design work, by working concrete cases through it and recomputing its bud
 the faults found there (Design review of the plan, sections Serious and Minor), with the fix now in the
 specification. Rows D1 and D2 are places where this project departs from the plan's wording. Rows S1 to S5
 come from a second reading of the plan against the requirements, in which nothing was run; each was then
-tried on this design with the test or check that it names. A row stays
-open until the test or run that covers it exists in the project and passes. The status column gives what
-has passed and where, as of the release runs of both revisions on 2026-12-20.
+tried on this design with the test or check that it names. Rows T1 to T7 come from the review of the 1 GHz
+speed grade's one change to the clock tree (the SRAM gates' leaves), in which a reviewer given only the
+specification and the change worked concrete cases with estimated delays. A row stays open until the test
+or run that covers it exists in the project and passes. The status column gives what has passed and where,
+as of the release runs of both revisions on 2026-12-20, and for rows T1 to T7 as of the speed grade's runs
+of 2026-12-21 (``runs/fast.rst``).
 
 Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test is ``tests/array``
 (``make test-array``), and run records are in ``runs/``.
@@ -190,3 +193,60 @@ Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test
      - ``+test=core_reset`` (table write commands meet core resets of 1 to 12 cycles at 9 phases each; every
        one ends with ``pslverr``, and a region that reads table 0, word 0, is classified as before)
      - passes on the RTL and the netlists, both revisions' release runs (bench and gatesim, ``runs/release.rst``)
+   * - T1
+     - A buffer whose first load is a register may also feed tile gates, so a rule that looks at the first
+       load alone can still hang an energy memory one gate stage early (about 215 ps against registers from
+       239 ps at SS, 68 ps of skew). A buffer whose first load is a gate can also hide the near leaves below it.
+     - serious
+     - A leaf is a buffer whose every load is a flip-flop. The walk goes on below every other buffer and
+       passes the gates by. The stage prints each SRAM's leaf and distance.
+     - ``make check-targets`` on the speed grade, item ``sram clock arrival`` (no SRAM clock pin before the
+       earliest register at SS and FF), seen to fail on the first 1 GHz layout; the clock tree stage's log
+     - passes on layout a3: SRAM pins from 252 ps, registers from 233 ps at SS (164 and 145 ps at FF); fails
+       on a1 (207 ps against 234 ps)
+   * - T2
+     - Nothing bounds the distance to the chosen leaf. A leaf 120 um away would add about 35 ps to the
+       energy memories' clock and to their read paths.
+     - minor
+     - The stage stops when the nearest register leaf is more than 80 um from the pin (the review proposed
+       40 um, but the noise tables' nearest register leaves lie 41 to 49 um away; 80 um of wire adds about
+       12 ps at SS).
+     - the clock tree stage's log; skew and insertion in ``make check-targets``; setup of the SRAM read
+       class in ``scripts/path_classes.tcl``
+     - passes on a3: leaves 4.8 to 60.8 um away, skew 47 ps at SS and 40 ps at FF, insertion 280 and 185 ps
+   * - T3
+     - Hung later, the energy memories need about 25 ps more hold at their inputs at FF, in both modes,
+       and the hold buffers cost utilization.
+     - serious
+     - Hold repair runs after the new hookup, as in every layout. Utilization stays under the 52.1% bound.
+     - sign-off hold at FF in both modes on the speed grade's final layout; ``make check-targets``
+       utilization
+     - see ``runs/fast.rst``: hold and utilization of a3 and of the release run
+   * - T4
+     - The energy memories' read paths launch about 47 ps later at 1.000 ns.
+     - minor
+     - None in the tree while the leaf is near.
+     - the SRAM read class of ``scripts/path_classes.tcl`` on the final layout
+     - see ``runs/fast.rst``
+   * - T5
+     - The specification gives 1.176 ns, a crossing bound of one period at 1.176 ns, and "nearest ungated
+       leaf", which a buffer that feeds tile gates also fits.
+     - minor
+     - The specification's section 1 GHz speed grade gives the clock, the crossing bound of one 1.000 ns
+       period and the leaf rule in T1's words.
+     - sign-off's sdc check (period and target of ``clk`` at 1.000 ns), ``make check-targets`` (SLVT share)
+     - passes in the speed grade's runs
+   * - T6
+     - Two leaf rules in one flow: a shared change could alter a released layout without notice.
+     - minor
+     - The rule follows ``FLOW_VARIANT``, which only the speed grade sets. The released layouts keep theirs.
+     - the release run, which rebuilds the three released layouts to their recorded SHA-256
+     - see ``runs/release.rst``, release 1.2
+   * - T7
+     - The energy memory gate's enable comes from the summer's read request, and with the gate hung later
+       its hold at FF can fall about 1 ps short.
+     - minor
+     - Hold repair after the hookup.
+     - sign-off hold at FF on the final layout
+     - see ``runs/fast.rst``
+

@@ -290,3 +290,65 @@ the diagnosis and the fix.
      - 7,614, 7,628, 7,649
      - 55,370, 55,478, 55,437
      - ``release.rst``
+   * - 2026-12-21 06:50 release 1.1's derivative timed at 1.000 ns, placed and routed, by path class
+     - c99ea00
+     - 6
+     - timed only; label recurrence, summer and neighbour mode fail
+     - -116.0
+     - -37,244
+     -
+     -
+     -
+     -
+     - 55,437
+     - ``fast.rst``
+   * - 2026-12-21 06:58 speed grade a1: RTL patch, synthesis and layout at 1.000 ns, routed, then its
+       sign-off but for the record
+     - 9b82a0e
+     - 6
+     - routed; every sign-off check run passes; targets pass, skew 65 ps at SS
+     - +60.4
+     - 0
+     - +8.6
+     - 0
+     -
+     -
+     - 54,180
+     - ``fast.rst``
+   * - 2026-12-21 07:02 speed grade a0: the derivative's RTL synthesized at 1.000 ns, to global route, 4
+       threads
+     - 9b82a0e
+     - 6
+     - global route repaired (router's timer)
+     - +54.7
+     - 0
+     - +10.0
+     - 0
+     -
+     -
+     - 56,778
+     - ``fast.rst``
+   * - 2026-12-21 07:44 speed grade a2: SRAM gates on leaves whose first load is a register
+     - f53d19f and the first form of the leaf rule
+     - 6
+     - routed (router's timer); targets pass, skew 59 ps at SS, 52 ps at FF
+     - +66.1
+     - 0
+     - +9.2
+     - 0
+     -
+     -
+     - 54,117
+     - ``fast.rst``
+   * - 2026-12-21 07:58 speed grade a3: SRAM gates on leaves that drive flip-flops alone, within 80 um
+     - af608cb
+     - 6
+     - routed; sign-off slack and clocks pass; targets pass, skew 47 ps at SS
+     - +68.5
+     - 0
+     - +8.5
+     - 0
+     -
+     -
+     - 53,818
+     - ``fast.rst``
