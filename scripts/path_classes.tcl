@@ -80,10 +80,11 @@ proc path_class {start end} {
     return other
 }
 
-# Each endpoint's worst path, down to 50 ps of slack. Failing endpoints are counted by class, with the worst
-# slack and the total negative slack.
+# Each endpoint's worst path, up to CLASS_SLACK_MAX ps of slack (200 unless set). Each class gets its worst
+# slack, its failing endpoints with their total negative slack, and the endpoints within 50 ps.
+set slack_max [expr {[info exists env(CLASS_SLACK_MAX)] ? $env(CLASS_SLACK_MAX) : 200}]
 set ends [sta::find_timing_paths -path_delay max -sort_by_slack -group_path_count 200000 -endpoint_path_count 1 \
-    -slack_max 50]
+    -slack_max $slack_max]
 set summary [dict create]
 set worst_path [dict create]
 set table [open $out_dir/endpoints.tsv w]
@@ -98,25 +99,27 @@ foreach end $ends {
         dict set summary $class [list 0 0.0 $slack_ps 0]
         dict set worst_path $class [list $start $pin]
     }
-    lassign [dict get $summary $class] failing total worst endpoints
-    incr endpoints
+    lassign [dict get $summary $class] failing total worst near
     if {$slack_ps < 0} {
         incr failing
         set total [expr {$total + $slack_ps}]
     }
-    dict set summary $class [list $failing $total [expr {min($worst, $slack_ps)}] $endpoints]
+    if {$slack_ps < 50} {
+        incr near
+    }
+    dict set summary $class [list $failing $total [expr {min($worst, $slack_ps)}] $near]
 }
 close $table
 
 set report [open $out_dir/classes.tsv w]
-puts $report [join {class failing_endpoints worst_ps total_negative_ps endpoints_under_50ps} \t]
+puts $report [join {class worst_ps failing_endpoints total_negative_ps endpoints_under_50ps} \t]
 foreach {name start_pattern end_pattern} $classes {
     if {![dict exists $summary $name]} {
-        puts $report [join [list $name 0 - 0.0 0] \t]
+        puts $report [join [list $name "over $slack_max" 0 0.0 0] \t]
         continue
     }
-    lassign [dict get $summary $name] failing total worst endpoints
-    puts $report [join [list $name $failing [format %.1f $worst] [format %.1f $total] $endpoints] \t]
+    lassign [dict get $summary $name] failing total worst near
+    puts $report [join [list $name [format %.1f $worst] $failing [format %.1f $total] $near] \t]
 }
 close $report
 puts [read_text $out_dir/classes.tsv]
