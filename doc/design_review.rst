@@ -221,13 +221,13 @@ Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test
      - Hold repair runs after the new hookup, as in every layout. Utilization stays under the 52.1% bound.
      - sign-off hold at FF in both modes on the speed grade's final layout; ``make check-targets``
        utilization
-     - see ``runs/fast.rst``: hold and utilization of a3 and of the release run
+     - passes on a3: worst hold +8.5 ps at FF in both modes, none failing; utilization 51.75%
    * - T4
      - The energy memories' read paths launch about 47 ps later at 1.000 ns.
      - minor
      - None in the tree while the leaf is near.
      - the SRAM read class of ``scripts/path_classes.tcl`` on the final layout
-     - see ``runs/fast.rst``
+     - passes on a3: SRAM reads +254.5 ps at SS, against +229.3 ps on the derivative at 1.000 ns
    * - T5
      - The specification gives 1.176 ns, a crossing bound of one period at 1.176 ns, and "nearest ungated
        leaf", which a buffer that feeds tile gates also fits.
@@ -235,18 +235,18 @@ Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test
      - The specification's section 1 GHz speed grade gives the clock, the crossing bound of one 1.000 ns
        period and the leaf rule in T1's words.
      - sign-off's sdc check (period and target of ``clk`` at 1.000 ns), ``make check-targets`` (SLVT share)
-     - passes in the speed grade's runs
+     - passes on a3 and in release 1.2: ``clk`` at 1.000 ns, SLVT 6.5%
    * - T6
      - Two leaf rules in one flow: a shared change could alter a released layout without notice.
      - minor
      - The rule follows ``FLOW_VARIANT``, which only the speed grade sets. The released layouts keep theirs.
      - the release run, which rebuilds the three released layouts to their recorded SHA-256
-     - see ``runs/release.rst``, release 1.2
+     - passes: release 1.2 rebuilt all three to their recorded DEFs (``runs/release.rst``)
    * - T7
      - The energy memory gate's enable comes from the summer's read request, and with the gate hung later
        its hold at FF can fall about 1 ps short.
      - minor
      - Hold repair after the hookup.
      - sign-off hold at FF on the final layout
-     - see ``runs/fast.rst``
+     - passes on a3: worst hold +8.5 ps at FF, none failing, the SRAM gate enables among them
 

@@ -3,9 +3,10 @@ Oristano-CLU integration
 ========================
 
 ``clu`` goes into the chip as a hard block, once for each slice, in two revisions built from this
-repository, and release 1.1 adds a low-power derivative of the second (section Low-power derivative). The
-first revision is the design frozen at RTL freeze. The second carries the late change of the second
-stepping (specification, section Late change) and is the first one's routed layout with 114 cells added and
+repository. Release 1.1 adds a low-power derivative of the second (section Low-power derivative), and
+release 1.2 that derivative's speed grade at 1 GHz (section 1 GHz speed grade). The first revision is the
+design frozen at RTL freeze. The second carries the late change of the second stepping (specification,
+section Late change) and is the first one's routed layout with 114 cells added and
 6 removed by script, so the two have the same outline, pins, supply grid and clock tree. They differ in the
 record's iteration field and the ID register.
 
@@ -382,6 +383,70 @@ difference between the block's own drop and 3% of the supply, which is larger fo
 The power saving rests on the SRAM view's clock-pin energy, which the view charges on every edge at the
 pin whether or not the macro is enabled. A real macro that is not enabled would draw less on an edge, so
 the saving is an estimate on that view.
+
+1 GHz speed grade
+=================
+
+Release 1.2 adds a fourth layout, the derivative's speed grade at 1 GHz, handed over in ``build/fast/views``,
+with its own netlist, since its RTL differs from the derivative's in two cycle-exact places and its tree and
+chains are its own.
+It runs ``clk`` at 1.000 ns in functional mode (specification, section 1 GHz speed grade). At the chip top:
+
+* The clock. ``clk`` must come at 1.000 ns with no more than the 35 ps of setup and 10 ps of hold
+  uncertainty that the block was closed with, at SS and FF with 5% OCV. The top balances its clock to the
+  block's mean register arrival, as for the other layouts (figures below). Scan shift and ``pclk`` keep
+  10 ns.
+* The port budgets keep their times, not their shares of the period: the router's side of a cell stream
+  path keeps 530 ps and the merger's side of a record path 470 ps, counted from the mean clock arrival at
+  the block's registers, as at 850 MHz. APB keeps 4.5 ns each way. The block's own share of a stream path
+  shrinks instead, to 470 ps in and 530 ps out, and the block meets it.
+* What does not change: the die, the 317 pins with their layers, shapes, positions and order, the macros'
+  places and the supply straps are the derivative's (``make check-slot-fast`` compares them with the
+  derivative's final DEF), and so are the function, cycle for cycle, the ID register, the latency of 167
+  cycles, the region interval of 96 cycles, the resets, the scan protocol and the supplies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Derivative
+     - Speed grade
+   * - ``clk`` period
+     - 1.176 ns
+     - 1.000 ns
+   * - mean clock arrival at the registers at SS, which the port budgets count from
+     - 242 ps
+     - 237 ps
+   * - insertion at SS and FF, latest sink (ps)
+     - 280 and 181
+     - 280 and 185
+   * - skew over the ``clk`` sinks at SS and FF (ps)
+     - 42 and 35
+     - 47 and 40
+   * - ``pclk`` insertion at SS and FF, skew (ps)
+     - 119 and 75, 5
+     - 114 and 71, 5
+   * - placed cells, utilization
+     - 55,437, 52.07%
+     - 53,818, 51.75%
+   * - scan chains
+     - 86 to 482 flops
+     - 86 to 482 flops
+   * - setup at SS and hold at FF, worst slack (ps)
+     - +60.0 and +8.9
+     - +68.5 and +8.5
+   * - power on the workload's region traffic (TT)
+     - 38.39 mW
+     - 40.43 mW at 1 GHz
+   * - static drop in the block, VDD and VSS
+     - 1.47% and 1.68%
+     - 1.55% and 1.77%
+
+The clock figures are the targets checks of releases 1.1 and 1.2, the others their sign-off runs. The chip's
+grid may take the difference between the block's own drop and 3% of the supply, 1.23% (8.6 mV) on VSS for
+the speed grade. Its views are written at 1.000 ns; a top that runs the part slower can take them as they
+are, since every path then has more room.
 
 SRAM views and layout
 =====================

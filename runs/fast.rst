@@ -13,53 +13,89 @@ The derivative at 1 GHz
 We timed the released derivative at 1.000 ns before changing anything, with ``scripts/path_classes.tcl``:
 the routed database and SS parasitics of its release run (release 1.1, DEF a850a263ff02...) and its placed
 DEF with estimated wires and ideal clocks, at SS with 5% OCV and 35 ps of setup uncertainty. The script
-sorts every endpoint's worst path into a class by its start and end registers. Classes with no path under
-200 ps of slack are left out of the tables (the all-clear reduction and enable, the tile, SRAM and
-accumulator gate enables, SRAM reads and writes, the record outputs).
+sorts every endpoint's worst path into a class by its start and end registers. The routed columns below
+were read again, to 1,000 ps of slack, on the release runs of 1.2, whose DEFs are release 1.1's and a3's
+byte for byte; the failing classes gave the same figures as on release 1.1's run. The placed column is read
+to 200 ps.
 
-.. list-table:: Derivative timed at 1.000 ns, worst slack (ps) and failing endpoints
+.. list-table:: Worst slack (ps) by class at 1.000 ns: the derivative placed and routed, the speed grade routed
    :header-rows: 1
 
    * - Class
-     - Placed
-     - Routed
-     - Routed TNS (ps)
+     - Derivative, placed
+     - Derivative, routed
+     - Speed grade (a3), routed
    * - label recurrence (label or class to label or flag)
-     - -72.2, 222
-     - -100.4, 294
-     - -15,545
+     - -72.2, 222 failing
+     - -100.4, 294 failing
+     - +81.2
    * - neighbour mode into the array
-     - -44.5, 12
-     - -85.2, 35
-     - -1,799
+     - -44.5, 12 failing
+     - -85.2, 35 failing
+     - +105.0
+   * - all-clear reduction (flags to the all-clear register)
+     - over +200
+     - +423.6
+     - +394.0
+   * - late change enable (all-clear register to the tile gates)
+     - over +200
+     - +537.8
+     - +488.2
+   * - tile gate enables (worst: a class write strobe)
+     - over +200
+     - +293.1
+     - +291.0
+   * - SRAM gate enables
+     - over +200
+     - +465.5
+     - +379.8
+   * - accumulator gate enables
+     - over +200
+     - +480.5
+     - +456.2
    * - summer (accumulators, lane sums, products)
-     - -92.8, 144
-     - -116.0, 372
-     - -19,900
+     - -92.8, 144 failing
+     - -116.0, 372 failing
+     - +68.5
+   * - classifier (worst: a scan input into its first register)
+     - +141.4
+     - +219.4
+     - +220.1
    * - sorter insert
      - +88.5
      - +59.1
-     - 0
-   * - classifier compare
-     - +141.4
-     - over 200
-     - 0
+     - +152.6
+   * - SRAM reads
+     - over +200
+     - +229.3
+     - +254.5
+   * - SRAM writes
+     - over +200
+     - +409.1
+     - +363.4
    * - cell stream inputs (530 ps)
-     - over 200
+     - over +200
      - +167.1
-     - 0
+     - +216.7
+   * - record outputs (470 ps)
+     - over +200
+     - +226.2
+     - +243.2
+   * - every other path
+     - +135.0
+     - +188.4
+     - +173.0
 
-The routed failures fall in three classes. In the summer, 297 of the 372 endpoints are the accumulators'
-adds (``s4_pick`` to the accumulator registers), 54 the lane sums (``s3`` to ``s4``) and 12 the
-products. Each worst path splits as below. Cell delay includes the wire's load, wire is the RC delay to each
-input pin, and the clock columns are the launch and capture arrivals at the registers with their derates.
+The failures fall in three classes. In the summer, 297 of the 372 endpoints are the accumulators' adds
+(``s4_pick`` to the accumulator registers), 54 the lane sums (``s3`` to ``s4``) and 12 the products. Each
+class's worst path splits as below. Cell delay includes the wire's load, wire is the RC delay to each input
+pin, and the clock columns are the launch and capture arrivals at the registers with their derates.
 
-.. list-table:: Worst routed path of each failing class
+.. list-table:: Worst routed path of each class on the derivative at 1.000 ns (ps)
    :header-rows: 1
 
    * - Class
      - Slack
-     - Cells
      - Cell
      - Wire
      - Launch clock
@@ -68,31 +104,119 @@ input pin, and the clock columns are the launch and capture arrivals at the regi
      - Setup
    * - label recurrence
      - -100.4
-     - 28 (2 SLVT)
-     - 1,043.5
+     - 1043.5
      - 4.1
      - 264.5
      - 224.3
      - 37.3
      - 14.6
-   * - neighbour mode
+   * - neighbour mode into the array
      - -85.2
-     -
      - 997.3
      - 8.8
      - 261.1
      - 225.3
      - 17.3
      - 25.2
-   * - summer (``s4_pick`` to an accumulator)
+   * - all-clear reduction
+     - +423.6
+     - 476.1
+     - 21.5
+     - 263.9
+     - 225.8
+     - 17.6
+     - 23.2
+   * - tile gate enables
+     - +293.1
+     - 520.0
+     - 39.7
+     - 262.3
+     - 177.5
+     - 13.7
+     - 41.4
+   * - SRAM gate enables
+     - +465.5
+     - 373.9
+     - 15.0
+     - 257.8
+     - 214.0
+     - 13.7
+     - 80.6
+   * - accumulator gate enables
+     - +480.5
+     - 307.4
+     - 10.8
+     - 262.4
+     - 124.9
+     - 13.7
+     - 42.6
+   * - summer
      - -116.0
-     -
-     - 1,042.6
+     - 1042.6
      - 9.4
      - 257.8
      - 223.9
      - 20.1
      - 14.8
+   * - classifier
+     - +219.4
+     - 112.7
+     - 36.1
+     - port
+     - 222.5
+     - 0.0
+     - 28.0
+   * - sorter insert
+     - +59.1
+     - 871.9
+     - 10.2
+     - 262.2
+     - 226.6
+     - 28.6
+     - 16.9
+   * - SRAM reads
+     - +229.3
+     - 668.7
+     - 20.5
+     - 272.8
+     - 225.4
+     - 17.3
+     - 16.2
+   * - SRAM writes
+     - +409.1
+     - 471.0
+     - 34.2
+     - 260.7
+     - 246.4
+     - 13.7
+     - 50.0
+   * - cell stream inputs
+     - +167.1
+     - 222.5
+     - 0.7
+     - port
+     - 232.0
+     - 0.0
+     - 15.4
+   * - record outputs
+     - +226.2
+     - 248.3
+     - 16.4
+     - 265.2
+     - port
+     - 0.0
+     - 470 outside
+   * - every other path
+     - +188.4
+     - 742.1
+     - 4.9
+     - 258.1
+     - 222.5
+     - 28.5
+     - 22.3
+
+The late change's enable, from the all-clear register to the tile gates, crosses the array with
++537.8 ps; the window strobe, not the all-clear register, starts the worst path into each tile gate.
 
 Reading the paths:
 
@@ -264,11 +388,22 @@ feed gates (row T1), and a2's skew at FF grew to 52 ps, so a3 takes the rule tha
 is the speed grade's layout. At 1.000 ns its worst setup slack is +68.5 ps, so by its own paths it would
 close at a period of 931.5 ps (1.07 GHz); the port budgets are fixed times, so that figure is only a margin.
 
-Worst routed slack by class on a3 (SS, ``scripts/path_classes.tcl``): label recurrence +81.2 ps, summer
-+68.5 ps, neighbour mode into the array +105.0 ps, sorter +152.6 ps, every other class, SRAM reads and
-writes and the ports included, over +150 ps. Against the derivative at 1.000 ns, the recurrence gained
-181.6 ps, the summer 184.5 ps and the neighbour mode 190.2 ps. The recurrence's worst path now holds 25
-cells, 6 of them SLVT, and its data path fell from 1,047.6 to 870.6 ps (a1).
+The first table above gives a3's routed slack by class beside the derivative's.
+
+The recurrence's worst path on a1 holds 25 cells, 6 of them SLVT, and its data path fell from 1,047.6 to
+870.6 ps.
+
+.. image:: fast_layout.png
+   :width: 480
+   :alt: routed layout of the 1 GHz speed grade (a3)
+
+Utilization
+-----------
+
+a3 holds 51.75% of the derivative's core (``make check-targets``), against the derivative's 52.07%: no rise,
+and 0.32 points less. Synthesis at 1.000 ns built the netlist in 48,609 cells, and the masked lane sums need
+no adder chain per join, so repair after the tree added fewer cells than on the derivative (53,818 placed
+cells against 55,437).
 
 SLVT, leakage and hold
 ----------------------
@@ -278,3 +413,12 @@ counted by ``make check-targets``, far under the 32% allowed. Repair chose them:
 SLVT leakage, and the synthesized netlist held 473 SLVT cells of 48,609. Hold at FF stayed at +8.5 ps against the
 derivative's +8.9 ps, since hold repair pads to the same margin; the leakage figures are in the release run
 below.
+
+Hold under minimum RC
+---------------------
+
+``make hold-min-rc`` on a3 (``HOLD_RUN`` its sign-off timing run of 07:58, the same DEF as the release's) gave,
+in both modes: nominal +8.50 ps, net derates of 0.85 to 0.49 on top of the constraints' +8.62 to +8.91 ps,
+and the FF parasitics scaled to 0.85 and 0.70 +8.42 and +5.58 ps, with no endpoint failing (521 s). The
+derivative had +4.25 ps at 0.70 (``release.rst``, section Hold under minimum RC). This is an estimate, since
+the kit has no minimum-RC extraction.
