@@ -116,3 +116,66 @@ take dozens of runs of 40 minutes each.
 Not run: the deck on the whole die, and on the windows that no seed drew (228 of 432). The SRAMs are
 black boxes in every window, as in the whole runs. The window count was seen to fail once, on a run folder
 with no window GDS (``error: no window GDS in build/signoff/eco_slack/drc``).
+
+Derivative and speed grade
+--------------------------
+
+The derivative's sign-off DRC covered the default draw of 87 windows. Seeds 2 to 7 ran on its final GDS
+(release 1.1, DEF SHA-256 a850a263ff02...) on 2026-12-21, two at a time at 3 threads, beside the speed
+grade's layout runs, from 06:50 to 09:00:
+
+::
+
+    signoff run signoff/clu_lp.toml --only drc --seed N -j 3 --out build/signoff/drc_clu_lp_seedN
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Result
+     - Markers of the stock rules (not judged)
+     - Windows new to the runs above
+     - Die covered so far
+   * - default (release run of 1.1)
+     - PASS, 0 violations
+     -
+     - 87
+     - 20.1%
+   * - 2
+     - PASS, 0 violations
+     - 45,896
+     - 36
+     - 28.5%
+   * - 3
+     - PASS, 0 violations
+     - 49,495
+     - 32
+     - 35.9%
+   * - 4
+     - PASS, 0 violations
+     - 45,748
+     - 13
+     - 38.9%
+   * - 5
+     - PASS, 0 violations
+     - 46,676
+     - 14
+     - 42.1%
+   * - 6
+     - PASS, 0 violations
+     - 46,074
+     - 11
+     - 44.7%
+   * - 7
+     - PASS, 0 violations
+     - 46,410
+     - 12
+     - 47.5%
+
+The derivative has now been checked on 205 of the 432 windows, against 204 for each released revision.
+The speed grade's final GDS (layout a3, DEF SHA-256 b55bdcb2f216..., equal to the release run's) had the
+sign-off's default draw of 87 windows in its release run, with 0 violations and 48,289 stock markers. Seeds 2
+to 7 were started on it at 09:00 beside the release runs, twice: the first time the disk filled, the second
+time they were stopped after memory ran out and the kernel had killed a sign-off run. They were not started
+again before the release, so the speed grade stands at 87 of 432 windows (20.1%), below the 204 of the other
+layouts.
