@@ -410,9 +410,53 @@ SLVT, leakage and hold
 
 The SLVT share rose from 2.0% (1,123 of 55,437 cells) on the derivative to 6.5% (3,520 of 53,818) on a3,
 counted by ``make check-targets``, far under the 32% allowed. Repair chose them: synthesis kept its price on
-SLVT leakage, and the synthesized netlist held 473 SLVT cells of 48,609. Hold at FF stayed at +8.5 ps against the
-derivative's +8.9 ps, since hold repair pads to the same margin; the leakage figures are in the release run
-below.
+SLVT leakage, and the synthesized netlist held 473 SLVT cells of 48,609. Hold at FF stayed at +8.5 ps against
+the derivative's +8.9 ps, since hold repair pads to the same margin. Leakage at TT grew from 0.088 to 0.106 mW
+in the standard cells (1.377 to 1.395 mW with the SRAMs' 1.289 mW), by a fifth, in the release runs.
+
+Power at 1 GHz
+--------------
+
+The workload's region traffic at TT, by class (``scripts/power_classes.py`` on the release runs of the
+derivative, release 1.1, and of the speed grade, release 1.2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (mW)
+     - Derivative, 850 MHz
+     - Speed grade, 1 GHz
+   * - SRAM model (2.5 mW each)
+     - 25.000
+     - 25.000
+   * - SRAM clock-pin energy
+     - 3.385
+     - 3.980
+   * - SRAM other pins
+     - 0.051
+     - 0.064
+   * - SRAM leakage
+     - 1.289
+     - 1.289
+   * - clock tree
+     - 2.169
+     - 2.679
+   * - clock gates
+     - 0.095
+     - 0.123
+   * - registers
+     - 4.733
+     - 5.491
+   * - combinational
+     - 1.673
+     - 1.804
+   * - total
+     - 38.394
+     - 40.431 (limit 45.0)
+
+The switching classes grew by about the clock ratio (1.18), less where the faster netlist is smaller. The
+SRAM model is fixed, which keeps the total 4.57 mW under the limit. The array's clocks draw 0.564 mW
+(``scripts/array_power.py``), against 0.475 mW at 850 MHz.
 
 Hold under minimum RC
 ---------------------

@@ -352,3 +352,17 @@ the diagnosis and the fix.
      -
      - 53,818
      - ``fast.rst``
+   * - 2026-12-21 09:05 release 1.2, all four layouts from a fresh clone, recorded, then the speed grade
+       under the release bars
+     - 9ad3f77 (record 332ccdd in the release clone)
+     - 6
+     - SIGNOFF PASS for the first and second revisions and the speed grade; the derivative's run killed when
+       memory ran out, and run again alone
+     - +86.2, +85.1, +68.5 (speed grade)
+     - 0
+     - +8.4, +8.4, +8.5
+     - 0
+     - 0
+     - 7,520 (speed grade)
+     - 55,370, 55,478, 55,437, 53,818
+     - ``release.rst``

@@ -2,6 +2,151 @@
 Releases
 ========
 
+Release 1.2
+===========
+
+The three layouts of release 1.1 and the 1 GHz speed grade, from a fresh clone in a folder beside the
+locked limits, so that the lock was compared, with an empty build folder and an empty home folder, on
+2026-12-21:
+
+1. ``git clone`` at commit 9ad3f77, and ``make -j2 signoff SIGNOFF_LANES=4 SIGNOFF_THREADS=4
+   SIGNOFF_FLAGS=--record`` (from 09:05): the four layouts at 8 threads, the hand-off views, the four whole
+   sign-off runs side by side with the figures recorded, the project's own checks, and the check of the
+   views. The final DEFs came out as recorded: the first revision's 5934860749e5..., the second's
+   c7c4c4b7756b... and the derivative's a850a263ff02..., as released, and the speed grade's b55bdcb2f216...,
+   as in the working tree (layout a3).
+2. The derivative's sign-off run of step 1 was killed by the kernel 23 minutes in, when memory ran out
+   with four sign-off runs, two DRC runs and two timing scripts side by side; its own checks ran on and
+   passed. Its lane ran again in the same clone, ``make signoff-lp SIGNOFF_FLAGS=--record`` (09:55 to
+   10:26), beside the other three lanes, and its sign-off run was killed again at the same point while its
+   own checks passed. A third run, ``signoff run signoff/clu_lp.toml --record`` alone but for step 3, began
+   at 11:13.
+3. ``signoff run signoff/clu_fast.toml --release -j 8`` with its own ``--out``, after the record of step 1
+   was committed in the release clone (332ccdd, the same change as 7aa81aa here).
+
+Two earlier starts of step 1 did not finish. The first (08:37, 3b51582) stopped at once, when the
+derivative's and the speed grade's layouts, built side by side, copied the same RTL and wrote the same stamp
+(fixed in 9ad3f77). The second (08:49, 9ad3f77) stopped when the disk filled during the sign-off runs; its
+layouts had already come out with the same DEFs. Each build folder was deleted and step 1 began again in a
+new clone.
+
+The whole runs of step 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Layout
+     - Verdict
+     - Figures
+   * - first revision
+     - SIGNOFF PASS, 28 passed
+     - setup +86.2 ps, hold +8.4 ps, 55,370 cells at 51.98%, 60.019 mW, drop 2.24%, mutants 30 of 30 and
+       19 of 20, as in release 1.1 (its record compared within its bounds)
+   * - second revision
+     - SIGNOFF PASS, 29 passed
+     - setup +85.1 ps, hold +8.4 ps, 55,478 cells at 52.02%, 59.863 mW, drop 2.24%, mutants 29 of 30 and
+       19 of 20, as in release 1.1
+   * - derivative
+     - killed in step 1 and again in its lane's second run (10:26); the third run, alone from 11:13, was
+       still running when this record was written
+     - the layout is release 1.1's byte for byte (DEF a850a263ff02...); its own checks passed twice: targets,
+       slot, scan shift, reset simulation, equivalence, tile clocks, proofs and SRAM clocks
+   * - speed grade
+     - SIGNOFF PASS, 29 passed
+     - setup +68.5 ps at SS, hold +8.5 ps at FF (both modes), 53,818 cells at 51.75%, 40.431 mW at 1 GHz,
+       drop 1.55% on VDD and 1.77% on VSS (12.4 mV), latency 167 cycles, interval 96, mutants 28 of 30 and
+       19 of 20
+
+Not applicable on each: antenna, rebuilt, levels, faults, record (a recording run), and frozen on the first
+revision. The speed grade's frozen check held its ports, pins, pin order and outline to the derivative's DEF.
+
+Own checks of step 1 on the speed grade (those of the other three layouts passed as in release 1.1, the
+derivative's in both of its lane's runs):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Speed grade
+   * - targets (``make LAYOUT=fast check-targets``)
+     - TARGETS PASS: 53,818 cells, SLVT 6.5%, utilization 51.75% (at most 52.1%), chains 86 to 482,
+       insertion 280 and 185 ps, skew 47 and 40 ps, window strobe to the tile gates 421 ps, SRAM clock pins
+       from 252 ps at SS against registers from 233 ps
+   * - slot (``make check-slot-fast``)
+     - SLOT PASS: die, rows, pins, macros and supply wiring as the derivative's DEF
+   * - scan shift on the routed netlist
+     - ``SCAN PASS: 8492 bits compared over 16 chains``
+   * - four-state reset simulation, RTL and routed netlist
+     - 284 samples each, no unknown control output
+   * - equivalence of the routed netlist with the speed grade's RTL
+     - EQUIVALENT (``make LAYOUT=fast equiv-final``)
+   * - array, tile clocks, schedule proofs
+     - array test with four mode copies 3 passed, tile clocks 3 passed; both proofs pass, both bad copies
+       fail
+   * - SRAM clocks
+     - SRAM CLOCKS PASS on the speed grade's routed netlist: 4 passed, each bad copy failed as it must
+   * - hand-off views (``make check-views``)
+     - Hand-off views PASS on all four layouts. On the speed grade the ports-only constraints give port
+       slacks at most 34.6 ps below sign-off's (``rec_data[38]``, early, at SS), and the model's minimum
+       period at SS is 937.0 ps
+
+Release run
+-----------
+
+The speed grade gave SIGNOFF PASS under the release bars, with nothing open and the record compared with
+the figures that step 1 wrote (11:12 to 12:08, ``-j 8``, beside the derivative's run of step 2):
+
+::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  size         2 of 2 items passed, 122 s
+    PASS  structure    7 of 7 items passed, 144 s
+    PASS  design       14 of 14 items passed, 182 s
+    PASS  frozen       4 of 4 items passed, 440 s
+    PASS  equiv        6 of 6 items passed, 677 s
+    PASS  placement    4 of 4 items passed, 692 s
+    PASS  lvs          7 of 7 items passed, 782 s
+    PASS  grid         7 of 7 items passed, 992 s
+    PASS  crossings    7 of 7 items passed, 1206 s
+    PASS  parasitics   3 of 3 items passed, 1557 s
+    PASS  electrical   13 of 13 items passed, 1558 s
+    PASS  slack        33 of 33 items passed, 1560 s
+    PASS  corners      11 of 11 items passed, 1560 s
+    PASS  bench        12 of 12 items passed, 1712 s
+    PASS  rtl          7 of 7 items passed, 2025 s
+    PASS  coverage     3 of 3 items passed, 2052 s
+    PASS  constrained  19 of 19 items passed, 2245 s
+    PASS  clocks       16 of 16 items passed, 2245 s
+    PASS  sdc          21 of 21 items passed, 2246 s
+    PASS  exceptions   3 of 3 items passed, 2246 s
+    PASS  macros       11 of 11 items passed, 2279 s
+    PASS  gatesim      16 of 16 items passed, 2548 s
+    PASS  routing      5 of 5 items passed, 2856 s
+    PASS  drc          3 of 3 items passed, 3041 s
+    PASS  power        4 of 4 items passed, 3056 s
+    PASS  mutants      2 of 2 items passed, 3177 s
+    PASS  ir           2 of 2 items passed, 3359 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS clu_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+
+Its figures equal step 1's: setup +68.5 ps, hold +8.5 ps, 40.431 mW, drop 1.77%, latency 167 cycles, the
+same mutant survivors as the derivative's (the sweep restart, a tile gate's enable and an accumulator gate's
+test enable held at 1).
+
+Not run or open
+---------------
+
+* DRC ran with the sign-off's own windows (87 of 432) on the speed grade. Its further seeds were started
+  beside the release runs and stopped when memory ran out (``drc.rst``); the derivative reached 205 windows.
+* ``.ci/run`` passed in a fresh clone of 0ecfc16 in 1,164 s, beside the speed grade's layout runs.
+* The hold margin under minimum RC was estimated on the speed grade's layout a3, whose DEF equals the
+  release's: +5.58 ps at 0.70 (``fast.rst``).
+
+
 Release 1.1
 ===========
 
