@@ -38,8 +38,8 @@ set_cmd_units -time ps
 set groups {
     tile_registers {^u_label_array\.g_eta}
     tile_gates {^u_label_array\.g_tile_row.*\.u_(gate|snapshot_gate)\.}
-    accumulator_registers {^u_summer\.g_accumulator\[}
     accumulator_gates {^u_summer\.g_accumulator\[\d+\]\.u_gate\.}
+    accumulator_registers {^u_summer\.g_accumulator\[}
     sram_gates {\.u_clock_gate\.}
     srams {\.u_macro$}
     summer_registers {^u_summer\.}

@@ -111,6 +111,21 @@ foreach end $ends {
 }
 close $table
 
+# The late change's enable is never the worst path into a tile gate, since the window strobe's comes first,
+# so its own worst path is asked for: from the all-clear register to every tile gate's enable.
+if {![dict exists $summary late_change_enable]} {
+    set path [lindex [sta::find_timing_paths -path_delay max -from [get_cells u_label_array.all_clear_q*] \
+        -to [get_pins u_label_array.g_tile_row*.g_tile*.u_gate.u_icg/ENA] -group_path_count 1] 0]
+    if {$path eq ""} {
+        fail "no path from the all-clear register to a tile gate"
+    }
+    set slack_ps [expr {[$path slack] * 1e12}]
+    dict set summary late_change_enable [list [expr {$slack_ps < 0}] [expr {min(0.0, $slack_ps)}] $slack_ps \
+        [expr {$slack_ps < 50}]]
+    dict set worst_path late_change_enable [list [get_full_name [get_property $path startpoint]] \
+        [get_full_name [$path pin]]]
+}
+
 set report [open $out_dir/classes.tsv w]
 puts $report [join {class worst_ps failing_endpoints total_negative_ps endpoints_under_50ps} \t]
 foreach {name start_pattern end_pattern} $classes {

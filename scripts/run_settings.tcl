@@ -19,7 +19,8 @@ proc run_setting {script name} {
 }
 
 # A run's libraries of one corner in function mode, and a layout: a DEF with the run's technology views, or
-# a database. Returns the run's constraint files and the folder that they are read from.
+# a database. Returns the run's constraint files and the folder that they are read from. CLASS_ROOT names
+# another checkout to read the constraints from, for a run made in a clone that is gone.
 proc read_run_layout {run_dir corner layout} {
     set timing_script $run_dir/timing/func/$corner/sta.tcl
     if {![file exists $timing_script]} {
@@ -37,5 +38,12 @@ proc read_run_layout {run_dir corner layout} {
         }
         read_def $layout
     }
-    return [list [run_setting $timing_script sdc] [run_setting $timing_script root]]
+    set constraints [run_setting $timing_script sdc]
+    set root [run_setting $timing_script root]
+    if {[info exists ::env(CLASS_ROOT)]} {
+        set checkout [file normalize $::env(CLASS_ROOT)]
+        set constraints [lmap file $constraints {string map [list $root $checkout] $file}]
+        set root $checkout
+    }
+    return [list $constraints $root]
 }
