@@ -91,6 +91,11 @@ module clu_apb_bridge (
     // reset on its own, because the reset synchronizer reaches the bridge two
     // cycles later. The request is then dropped without pready, so that an
     // acknowledge still in flight cannot complete the master's next transfer.
+    // The acknowledge ranks above a low ready level: the core holds it through
+    // its reset until the request falls, and drops the ready level only two
+    // cycles after it, so an access that the core has done always ends
+    // normally. Without it, a low ready level means that the core was reset
+    // and did not take the access.
     always @(posedge pclk) begin
         if (!presetn) begin
             bus_req <= 1'b0;
@@ -104,16 +109,16 @@ module clu_apb_bridge (
             if (bus_req) begin
                 if (!(psel && penable)) begin
                     bus_req <= 1'b0;
-                end else if (!ready_seen) begin
-                    bus_req <= 1'b0;
-                    pready <= 1'b1;
-                    pslverr <= 1'b1;
-                    prdata <= 32'd0;
                 end else if (ack_seen) begin
                     bus_req <= 1'b0;
                     pready <= 1'b1;
                     pslverr <= bus_error;
                     prdata <= bus_rdata;
+                end else if (!ready_seen) begin
+                    bus_req <= 1'b0;
+                    pready <= 1'b1;
+                    pslverr <= 1'b1;
+                    prdata <= 32'd0;
                 end
             end else if (access_refuse) begin
                 pready <= 1'b1;

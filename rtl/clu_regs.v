@@ -61,12 +61,13 @@ module clu_regs #(
     localparam [2:0] STATE_ACK    = 3'd4;
 
     // REQUEST SYNCHRONIZER
-    // Resets to 1. A reset value of 0 would pass for the request seen low and
-    // raise the ready level while the bridge still holds an old request.
+    // Not reset: it follows the bridge's request through a core reset, so that an acknowledge held over the
+    // reset falls only once the request has fallen, and the ready level cannot rise under a request that the
+    // bridge raised before or during the reset.
     wire request_seen;
 
     clu_sync #(
-        .RESET_VALUE (1'b1)
+        .RESETTABLE (0)
     ) u_request_sync (
         .clk   (clk),
         .rst_n (rst_n),
@@ -75,19 +76,46 @@ module clu_regs #(
     );
 
     // READY LEVEL
+    // Low from the first reset edge. It rises once the request is seen low and READY_WAIT cycles have passed
+    // since the reset ended, so that every low of the level lasts at least 41 core cycles (41 ns at 1 GHz),
+    // longer than the bridge's synchronizer needs to see it at a pclk period of 10 ns. The bridge therefore
+    // sees each reset of the core before the core can take a request again: a request that the bridge raised
+    // on its old copy of the level is still up when the core runs, holds the level low, and is refused.
+    // The copy to the bridge, bus_ready, follows two cycles later, so that it falls two cycles after an
+    // acknowledge that rises at the first reset edge, and the bridge sees that acknowledge first.
+    localparam [5:0] READY_WAIT = 6'd40;
+
+    reg [5:0] ready_wait;
+    reg       ready;
+    reg       ready_delay;
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            bus_ready <= 1'b0;
-        end else if (!request_seen) begin
-            bus_ready <= 1'b1;
+            ready_wait <= 6'd0;
+        end else if (ready_wait != READY_WAIT) begin
+            ready_wait <= ready_wait + 6'd1;
         end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ready <= 1'b0;
+        end else if (!request_seen && ready_wait == READY_WAIT) begin
+            ready <= 1'b1;
+        end
+    end
+
+    // no reset: the copy falls two cycles after the level
+    always @(posedge clk) begin
+        ready_delay <= ready;
+        bus_ready <= ready_delay;
     end
 
     // ACCESS STATE
     reg [2:0] state;
     wire      access_take;
 
-    assign access_take = (state == STATE_IDLE) && bus_ready && request_seen;
+    assign access_take = (state == STATE_IDLE) && ready && request_seen;
 
     // held bridge values, taken once the request is seen
     reg  [11:2] access_addr;
@@ -294,11 +322,28 @@ module clu_regs #(
         end
     end
 
+    // ACKNOWLEDGE
+    // Up from the edge that carries an access out until the request is seen low, through a core reset too:
+    // a reset never takes back the answer to an access that the core has done. A table write whose macro
+    // writes at the first reset edge (cmd_done in the cycle before it) is acknowledged at that edge. A table
+    // read finishing then is not, since the reset clears the staging registers that it would load.
+    wire ack_set;
+
+    assign ack_set = rst_n ? (exec_live && !command_issue) || (state == STATE_WAIT && request_seen && cmd_done)
+                           : (state == STATE_WAIT && request_seen && cmd_done && cmd_write);
+
+    always @(posedge clk) begin
+        if (!request_seen) begin
+            bus_ack <= 1'b0;
+        end else if (ack_set) begin
+            bus_ack <= 1'b1;
+        end
+    end
+
     // CONTROL
     always @(posedge clk) begin
         if (!rst_n) begin
             state <= STATE_IDLE;
-            bus_ack <= 1'b0;
             cmd_valid <= 1'b0;
             cmd_write <= 1'b0;
         end else begin
@@ -321,7 +366,6 @@ module clu_regs #(
                         cmd_write <= command_write;
                         state <= STATE_WAIT;
                     end else begin
-                        bus_ack <= 1'b1;
                         state <= STATE_ACK;
                     end
                 end
@@ -333,14 +377,12 @@ module clu_regs #(
                         state <= STATE_IDLE;
                     end else if (cmd_done) begin
                         cmd_valid <= 1'b0;
-                        bus_ack <= 1'b1;
                         state <= STATE_ACK;
                     end
                 end
 
                 STATE_ACK: begin
                     if (!request_seen) begin
-                        bus_ack <= 1'b0;
                         state <= STATE_IDLE;
                     end
                 end

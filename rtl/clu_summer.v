@@ -296,11 +296,12 @@ module clu_summer #(
         if (!rst_n) begin
             pending <= 16'd0;
             send_valid <= 1'b0;
+            send_select <= 16'd0;
         end else begin
             pending <= order_rest;
             send_valid <= order_source != 16'd0;
+            send_select <= order_pick;
         end
-        send_select <= order_pick;
         send_last <= order_rest == 16'd0;
     end
 

@@ -1955,6 +1955,7 @@ task automatic test_core_reset();
     int          reset_start;
     int          strays;
     realtime     worst_ns;
+    int          refused;
     start_common();
     load_case("workload");
     for (int i = 0; i < 4; i++)
@@ -2131,6 +2132,93 @@ task automatic test_core_reset();
         check_counts_since_reset(0, 0, 0, beats_per_region + offset - 3, 0,
                                  $sformatf("one-edge reset, first beat sampled at edge F %s %0d",
                                            offset < 0 ? "-" : "+", offset < 0 ? -offset : offset));
+    end
+
+    // writes set up in the first 40 ns after a short reset: either served, or ended with pslverr and not
+    // carried out
+    refused = 0;
+    for (int trial = 0; trial < 96; trial++) begin
+        logic        error;
+        bit          done;
+        int          end_pcycle;
+        logic [31:0] value;
+        realtime     setup_ns;
+        repeat ($urandom_range(11)) @(negedge clk);
+        core_reset_pulse(1 + trial % 3, 1'b0);
+        repeat (trial % 4 == 3 ? $urandom_range(3) : 0) @(negedge pclk);
+        value = {21'd0, 3'(1 + trial % 7), 2'd0, 6'(trial % 64)};
+        apb_transfer(1'b1, ADDR_TABLE_ADDR, value, data, error, done, end_pcycle, APB_EDGES, 1'b0);
+        setup_ns = apb_start_edge_time - reset_l_time;
+        wait_after_core_reset(RESET_SERVE_NS);
+        apb_read(ADDR_TABLE_ADDR, data);
+        if (!done)
+            fail($sformatf("write to TABLE_ADDR %0.1f ns after a %0d-edge core reset did not end", setup_ns,
+                           1 + trial % 3));
+        else if (error === 1'b1 && data !== 32'd0)
+            fail($sformatf("write to TABLE_ADDR set up %0.1f ns after edge L of a %0d-edge core reset ended with pslverr, yet TABLE_ADDR reads %08h, not 0",
+                           setup_ns, 1 + trial % 3, data));
+        else if (error === 1'b0 && data !== value)
+            fail($sformatf("write of %08h to TABLE_ADDR after a core reset ended normally, yet TABLE_ADDR reads %08h",
+                           value, data));
+        if (done && error === 1'b1)
+            refused++;
+        table_addr_shadow = data;
+        table_address_now = int'(data);
+    end
+    if (refused == 0)
+        fail("no write right after a core reset ended with pslverr");
+
+    // a table write that waits for its table, and a core reset from before the table's last read to after the
+    // command: pslverr leaves the word as it was, and a normal end has written it
+    refused = 0;
+    for (int trial = 0; trial < 48; trial++) begin
+        int           word;
+        logic [255:0] word_before;
+        logic [255:0] word_after;
+        logic [255:0] value;
+        word = trial % beats_per_region;
+        read_table_word(0, word, word_before);
+        value = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+        stage_word(value);
+        select_word(0, word);
+        apb_write(ADDR_CTRL, 32'd1);
+        start = cycle + 6;
+        replay_region(sweep_region, start, 1'b0);
+        while (cycle < start + 2)
+            @(negedge clk);
+        start_background(1'b1, ADDR_TABLE_CMD, 32'd1, TABLE_EDGES);
+        while (cycle < start + beats_per_region - 8 + trial % 24)
+            @(negedge clk);
+        core_reset_pulse(1 + trial % 2, 1'b1);
+        wait (background_finished);
+        background_setup = -1;
+        wait_after_core_reset(RESET_SERVE_NS);
+        read_table_word(0, word, word_after);
+        if (!background_done)
+            fail("table write command across a core reset did not end");
+        else if (background_error === 1'b1 && word_after !== word_before)
+            fail($sformatf("table write of table 0 word %0d ended with pslverr at a %0d-edge core reset %0d cycles after the region's first beat, yet the word was written",
+                           word, 1 + trial % 2, beats_per_region - 7 + trial % 24));
+        else if (background_error === 1'b0 && word_after !== value)
+            fail($sformatf("table write of table 0 word %0d ended normally at a core reset, yet the word reads %064h",
+                           word, word_after));
+        if (background_done && background_error === 1'b1)
+            refused++;
+        write_table_word(0, word, word_before);
+    end
+    if (refused == 0 || refused == 48)
+        fail($sformatf("core resets around a waiting table write reached one outcome only (%0d of 48 refused)", refused));
+
+    // one-edge resets just ahead of and inside a record burst: rec_data stays zero while rec_valid is 0
+    for (int offset = -4; offset <= 4; offset++) begin
+        apb_write(ADDR_CTRL, 32'd1);
+        start = cycle + 8;
+        replay_region(chosen[4], start, 1'b1);
+        while (cycle < start + beats_per_region + RECORD_OFFSET - 4 + offset)
+            @(negedge clk);
+        core_reset_pulse(1, 1'b1);
+        drain_records();
+        wait_after_core_reset(RESET_SERVE_NS);
     end
     $display("SUMMARY core_reset: mid-traffic reset, %0d reset pulses, first cycles and one-edge resets, %0d records",
              trials, records_matched);
