@@ -67,8 +67,9 @@ Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test
      - ``rst_n`` is low for 3 to 4 ``clk`` cycles between two ``pclk`` edges while an access waits. The
        bridge never sees it, the core waits for the request to fall, and ``pready`` never rises.
      - serious
-     - The core drives a ready level, 0 from any core reset until it has seen the request low. The bridge
-       ends a waiting access with ``pslverr`` while it is 0 and drops the request.
+     - The core drives a ready level, 0 from any core reset for at least 41 cycles and until it has seen the
+       request low. The bridge ends a waiting access with ``pslverr`` while it is 0, unless the core has
+       acknowledged it, and drops the request.
      - ``+test=core_reset`` (pulses of 1 to 12 ``clk`` cycles at phases across a ``pclk`` period during a
        waiting read and a waiting write, then an access right after the reset)
      - passes on the RTL and the netlists, both revisions' release runs (bench and gatesim, ``runs/release.rst``)
@@ -192,7 +193,8 @@ Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test
        then taken as a new one with the table address and staging words cleared, and zeros are written to
        table 0, word 0, without ``pslverr``.
      - serious
-     - The core's request synchronizer resets to request high, so only a real low sample raises ready.
+     - The core's request synchronizer has no reset and follows the request through a core reset, so only a
+       real low sample raises ready.
      - ``+test=core_reset`` (table write commands meet core resets of 1 to 12 cycles at 9 phases each; every
        one ends with ``pslverr``, and a region that reads table 0, word 0, is classified as before)
      - passes on the RTL and the netlists, both revisions' release runs (bench and gatesim, ``runs/release.rst``)

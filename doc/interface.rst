@@ -267,12 +267,18 @@ at a time and accesses are carried out in bus order.
 * Every register lives in the core domain, so every access goes through the handshake.
 * An access to any address but ``TABLE_CMD`` ends within 10 ``pclk`` cycles of the edge that starts it.
   A table command ends within 20.
-* The core also drives a ready level to the bridge. It is 0 from any core reset until the core has seen the
-  request low, and 1 otherwise. While the bridge's synchronized copy is 0, it ends a waiting access, or a
-  new one, with ``pslverr`` = 1 and drops its request. Until two edges after an APB reset the synchronized
-  copies hold no real sample, and the bridge makes an access wait rather than refuse it. The core's
-  synchronizer of the request resets to request high, so after a core reset only a real low sample of the
-  request raises the level, and a request that was up across the reset is refused, never taken as new with
+* The core also drives a ready level to the bridge. It is 0 from edge F+4 of any core reset (section
+  Resets) until edge L+45 at least, and after that until the core has seen the request low, and 1
+  otherwise. Each low therefore lasts at least 41 ``clk`` cycles, and the bridge sees every core reset
+  before the core can take an access again. While the bridge's synchronized copy is 0 and the acknowledge
+  is not up, it ends a waiting access, or a new one, with ``pslverr`` = 1 and drops its request. Until two
+  edges after an APB reset the synchronized copies hold no real sample, and the bridge makes an access wait
+  rather than refuse it.
+* The acknowledge ranks above the ready level. The core holds it through a core reset until it has seen
+  the request low, and acknowledges a table write whose macro writes at edge F+2. So an access that the
+  core has carried out ends normally, and one that ends with ``pslverr`` has not been carried out.
+* The core's synchronizer of the request has no reset and follows the request through a core reset, so a
+  request that was up across the reset holds the ready level low and is refused, never taken as new with
   the registers cleared.
 * If ``psel`` or ``penable`` falls while the request is up, which only a master reset on its own can cause,
   the bridge drops the request without a response.
@@ -391,8 +397,8 @@ Core reset (``rst_n``, edges of ``clk``):
   burst that the reset cuts ends without ``rec_last``.
 * An APB access that is waiting when the reset starts, or that starts during it, ends with ``pslverr`` = 1
   within 60 ns of edge F or of its own start, whichever is later, and is not carried out. An access that
-  the core had already acknowledged ends normally. A register write made that way is then undone by the
-  reset, and a table write stays.
+  the core had already acknowledged ends normally, and so does a table write whose macro writes at edge
+  F+2. A register write made that way is then undone by the reset, and a table write stays.
 * An access that starts less than 100 ns after edge L may end either way, with ``pslverr`` = 1 or served by
   the core after its reset. An access that starts 100 ns or more after edge L is served.
 

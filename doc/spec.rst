@@ -462,9 +462,11 @@ A core reset alone:
 * regions in flight are lost and send no records
 * every core register, counters included, returns to its reset value, so ``CTRL.ENABLE`` is 0 afterwards
 * the noise tables keep their contents
-* the core drives its ready level to the bridge low until it has seen the bridge's request low. The bridge
-  ends an access that is waiting, or a new one, with ``pslverr`` while that level is low, and the core
-  starts no access while it is low.
+* the core drives its ready level to the bridge low for at least 41 cycles from the reset, and until it has
+  seen the bridge's request low, so the bridge sees every core reset. The bridge ends an access that is
+  waiting, or a new one, with ``pslverr`` while that level is low, unless the core has acknowledged it. The
+  core holds its acknowledge through the reset until the request falls, and starts no access while the
+  level is low, so an access ended with ``pslverr`` has not been carried out.
 
 An APB reset alone:
 
@@ -1099,4 +1101,24 @@ The RTL is frozen at commit 2f9d10c (2026-12-19), the last change to ``rtl/``, d
 bench reached 99.4% of lines and 98.9% of branches and caught 29 of 30 mutants and 18 of 20 in control logic
 (function checks of the sign-off command on commit 0c6f2b0). From then on an RTL change needs a reason from a
 report, a review or a failing test, and is recorded with it.
+
+Changes after freeze:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Commit
+     - Change
+     - Reason
+   * - 80f093c (2026-12-22), ``clu_regs``, ``clu_apb_bridge``, ``clu_sync``, ``clu_summer``
+     - The core's request synchronizer has no reset. The acknowledge falls only with the request, through
+       a core reset too, and a table write that its macro carries out at the first reset edge is
+       acknowledged. The ready level holds low for 40 cycles after a core reset ends and reaches the bridge
+       two cycles after the core's own copy. The bridge ranks the acknowledge above the ready level.
+       ``send_select`` is reset.
+     - Failing test, ``+test=core_reset``: a write refused with ``pslverr`` at a short core reset had been
+       carried out, a table write whose acknowledge the reset cleared or whose macro wrote at the first
+       reset edge was refused, and ``rec_data`` was not zero with ``rec_valid`` 0 after a one-edge reset
+       (interface, sections Resets and Record stream). In every revision, since each is built on this RTL.
 
