@@ -70,7 +70,7 @@ Ports
      - in
      - 1
      - 
-     - APB clock, asynchronous to ``clk``
+     - APB clock, asynchronous to ``clk``. It may stop between accesses, never while one is in flight.
    * - ``presetn``
      - in
      - 1
@@ -252,6 +252,10 @@ APB
 Handshake
 ---------
 
+A transfer starts at the ``pclk`` edge that samples its setup phase and ends at the edge that samples
+``pready``. A read returns the register as it stands, and a write takes effect, in one core cycle between
+those two edges. Every bound and order below counts from those two edges.
+
 The bridge is an APB3 slave. It starts an access at a ``pclk`` edge at which ``psel`` is high and it is
 idle, whatever the level of ``penable``, so that an access whose setup phase fell in a reset is still
 seen in its access phase. It holds address, write flag and write data, raises a level request to the core,
@@ -265,8 +269,8 @@ at a time and accesses are carried out in bus order.
   transfer ended with ``pslverr`` by the ready level, and holds its value between transfers (0 after an
   APB reset).
 * Every register lives in the core domain, so every access goes through the handshake.
-* An access to any address but ``TABLE_CMD`` ends within 10 ``pclk`` cycles of the edge that starts it.
-  A table command ends within 20.
+* An access to any address but ``TABLE_CMD`` ends within 10 ``pclk`` cycles of the edge that samples its
+  setup phase. A table command ends within 20.
 * The core also drives a ready level to the bridge. It is 0 from edge F+4 of any core reset (section
   Resets) until edge L+45 at least, and after that until the core has seen the request low, and 1
   otherwise. Each low therefore lasts at least 41 ``clk`` cycles, and the bridge sees every core reset
@@ -281,7 +285,8 @@ at a time and accesses are carried out in bus order.
   request that was up across the reset holds the ready level low and is refused, never taken as new with
   the registers cleared.
 * If ``psel`` or ``penable`` falls while the request is up, which only a master reset on its own can cause,
-  the bridge drops the request without a response.
+  the bridge drops the request without a response. The access may or may not have been carried out, but a
+  table command still waiting for its table is not.
 
 APB registers
 -------------
@@ -408,8 +413,10 @@ APB reset (``presetn``, edges of ``pclk``):
   reset, and the bridge drops its request at edge F+2.
 * The core abandons an access it has not acknowledged, so a table command waiting for its table is never
   carried out. An access it had already acknowledged stays done.
-* An access on the bus at edge L+3, including one whose setup phase came in the first ``pclk`` cycle after
-  ``presetn`` rose, is served normally and ends within 10 ``pclk`` cycles of edge L+3.
+* An access in the two ``pclk`` edges after the reset waits. If the core is then in reset, it ends with
+  ``pslverr`` as during any core reset, and otherwise it is served. So an access on the bus at edge L+3,
+  including one whose setup phase came in the first ``pclk`` cycle after ``presetn`` rose, is served
+  normally while the core is out of reset, and ends within 10 ``pclk`` cycles of edge L+3.
 * The core and both streams run on undisturbed.
 
 
@@ -423,8 +430,10 @@ Requests that meet
    * - Case
      - Outcome
    * - A table command and the classifier's read of the same table
-     - The command waits and the classifier is never delayed. Every beat of a region is classified with the
-       table as it was at the region's first read. Commands on other tables do not wait.
+     - The command waits and the classifier is never delayed. A command whose transfer has ended before the
+       region's first beat is on the pins applies to every beat of it. One whose transfer starts after that
+       beat waits for the region's last read. Between the two either, the same for every beat. Commands on
+       other tables do not wait.
    * - A write to ``NEIGHBOR_MODE`` while a region is in flight
      - The region keeps the value it was accepted with, and the write takes effect at the next accepted
        region. A write whose transfer has ended before a region's first beat is on the pins applies to that

@@ -421,10 +421,12 @@ The errors, each with its own counter and status bit:
      - Effect
    * - abort (gap)
      - a cycle without ``cell_valid`` while an accepted region has beats to come
-     - the region sends no record, ``CNT_ABORTED`` + 1, ``STATUS.ABORT``
+     - the region sends no record and is not judged for convergence (it never counts in ``CNT_NOCONV`` or
+       sets ``STATUS.NOCONV``), ``CNT_ABORTED`` + 1, ``STATUS.ABORT``
    * - abort (first beat inside a region)
      - a first beat while an accepted region has beats to come
-     - the open region is aborted as above, and the new first beat is then judged on its own
+     - the open region is aborted as above, is not judged for convergence either, and the new first beat
+       is then judged on its own
    * - drop
      - a first beat with ``CTRL.ENABLE`` = 0, or less than 96 cycles after the last accepted one
      - the region and its beats are ignored, ``CNT_DROPPED`` + 1, ``STATUS.DROP``
@@ -474,7 +476,8 @@ An APB reset alone:
 * the core abandons an access that it has not acknowledged, so a table command that was waiting for its
   table is never carried out
 * after the reset the bridge starts no request until its synchronizers hold real samples of the core's
-  ready level (high) and acknowledge (low). An access that comes in the meantime waits and is then served.
+  ready level (high) and acknowledge (low). An access in the two ``pclk`` edges after the reset waits. If
+  the core is then in reset, it ends with ``pslverr`` as during any core reset, and otherwise it is served.
 
 
 Modes and scan
