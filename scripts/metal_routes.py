@@ -280,7 +280,47 @@ def apply_cuts(name, statements, pins):
         kept.append(statement)
     if dropped < len(pins):
         sys.exit("net %s: %d vias or wires cut for %d pins" % (name, dropped, len(pins)))
-    return kept
+    cut_points = set()
+    for statement in statements:
+        if statement not in kept:
+            layer, taper, items = parse_statement(statement)
+            points = resolve([values for kind, values in items if kind == "point"])
+            if layer == "M1" and len(points) == 1:
+                cut_points.add(points[0])
+    return prune_stacks(kept, cut_points)
+
+
+def prune_stacks(statements, cut_points):
+    """Drops what stood on a via that a cut removed and now leads nowhere, so that it does not shut the pin
+    in: the M2 landing and the via up at that point, and the one M3 wire that rises from it, with the via
+    at the wire's other end when nothing else of the net meets that end on M3. A point where an M2 wire
+    also ends keeps everything, since the net goes on from there."""
+    def shape(statement):
+        layer, taper, items = parse_statement(statement)
+        points = resolve([values for kind, values in items if kind == "point"])
+        kinds = [kind for kind, value in items if kind != "point"]
+        return layer, points, kinds
+
+    def ends_at(layer, point):
+        return [s for s in statements if shape(s)[0] == layer and len(shape(s)[1]) == 2 and not shape(s)[2]
+                and point in shape(s)[1]]
+
+    dropped = set()
+    for point in cut_points:
+        if ends_at("M2", point):
+            continue
+        risers = ends_at("M3", point)
+        if len(risers) != 1:
+            continue
+        riser = risers[0]
+        other = [p for p in shape(riser)[1] if p != point][0]
+        dropped.add(riser)
+        dropped.update(s for s in statements if shape(s)[0] in ("M2", "M3") and shape(s)[1] == [point])
+        others = [s for s in statements if s != riser and shape(s)[0] == "M3" and other in shape(s)[1]]
+        if not others:
+            dropped.update(s for s in statements if shape(s)[0] == "M2" and shape(s)[1] == [other]
+                           and "via" in shape(s)[2])
+    return [s for s in statements if s not in dropped]
 
 
 def held(statement):
