@@ -83,11 +83,23 @@ module clu_regs #(
     // on its old copy of the level is still up when the core runs, holds the level low, and is refused.
     // The copy to the bridge, bus_ready, follows two cycles later, so that it falls two cycles after an
     // acknowledge that rises at the first reset edge, and the bridge sees that acknowledge first.
+    //
+    // A request first seen less than READY_AGE cycles after the level rose may have been started by the
+    // bridge on its old copy of the level, with the low still to reach its synchronizer (pclk stopped
+    // during the reset, for one). The core then does not take it and drops the level again until the
+    // request falls, so the bridge refuses it. One seen later was started after the bridge's synchronizer
+    // took the high level: bus_ready rises two cycles after the level, crosses within one cycle, and the
+    // request takes at most four cycles to be seen, so eight cycles would do.
     localparam [5:0] READY_WAIT = 6'd40;
+    localparam [3:0] READY_AGE = 4'd12;
 
     reg [5:0] ready_wait;
     reg       ready;
+    reg [3:0] ready_age;
     reg       ready_delay;
+    wire      ready_old;
+
+    assign ready_old = ready && (ready_age == READY_AGE);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -100,8 +112,18 @@ module clu_regs #(
     always @(posedge clk) begin
         if (!rst_n) begin
             ready <= 1'b0;
+        end else if (ready && request_seen && !ready_old) begin
+            ready <= 1'b0;
         end else if (!request_seen && ready_wait == READY_WAIT) begin
             ready <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n || !ready) begin
+            ready_age <= 4'd0;
+        end else if (ready_age != READY_AGE) begin
+            ready_age <= ready_age + 4'd1;
         end
     end
 
@@ -115,7 +137,7 @@ module clu_regs #(
     reg [2:0] state;
     wire      access_take;
 
-    assign access_take = (state == STATE_IDLE) && ready && request_seen;
+    assign access_take = (state == STATE_IDLE) && ready_old && request_seen;
 
     // held bridge values, taken once the request is seen
     reg  [11:2] access_addr;
