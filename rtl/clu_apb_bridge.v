@@ -74,9 +74,22 @@ module clu_apb_bridge (
     wire access_start;
     wire access_refuse;
 
+    // A new access is refused only on a copy of the ready level sampled after
+    // it came, two edges on. The copy may be from before a pclk stop, and a
+    // core that has left its reset since then serves the access.
+    reg [1:0] waited;
+
+    always @(posedge pclk) begin
+        if (!presetn || !access_new || bus_req) begin
+            waited <= 2'd0;
+        end else if (waited != 2'd2) begin
+            waited <= waited + 2'd1;
+        end
+    end
+
     assign access_new = psel && !(penable && pready);
     assign access_start = !bus_req && access_new && settled && ready_seen && !ack_seen;
-    assign access_refuse = !bus_req && access_new && settled && !ready_seen;
+    assign access_refuse = !bus_req && access_new && settled && !ready_seen && (waited == 2'd2);
 
     always @(posedge pclk) begin
         if (access_start) begin

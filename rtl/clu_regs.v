@@ -88,14 +88,15 @@ module clu_regs #(
     // bridge on its old copy of the level, with the low still to reach its synchronizer (pclk stopped
     // during the reset, for one). The core then does not take it and drops the level again until the
     // request falls, so the bridge refuses it. One seen later was started after the bridge's synchronizer
-    // took the high level: bus_ready rises two cycles after the level, crosses within one cycle, and the
-    // request takes at most four cycles to be seen, so eight cycles would do.
+    // had taken the high level at the edge before the start: bus_ready rises two cycles after the level and
+    // crosses within one, and the request takes at most four cycles to be seen, so 7 cycles and one pclk
+    // period (10 ns, 17 cycles at 1 GHz) would do.
     localparam [5:0] READY_WAIT = 6'd40;
-    localparam [3:0] READY_AGE = 4'd12;
+    localparam [4:0] READY_AGE = 5'd24;
 
     reg [5:0] ready_wait;
     reg       ready;
-    reg [3:0] ready_age;
+    reg [4:0] ready_age;
     reg       ready_delay;
     wire      ready_old;
 
@@ -121,9 +122,9 @@ module clu_regs #(
 
     always @(posedge clk) begin
         if (!rst_n || !ready) begin
-            ready_age <= 4'd0;
+            ready_age <= 5'd0;
         end else if (ready_age != READY_AGE) begin
-            ready_age <= ready_age + 4'd1;
+            ready_age <= ready_age + 5'd1;
         end
     end
 

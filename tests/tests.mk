@@ -6,7 +6,8 @@ CASES_CHECK := build/model/cases_check
 
 .PHONY: test-model test-cases test-array test-array-eco test-array-verilator test-clocks test-clocks-eco \
 	test-clocks-verilator test-proofs test-proofs-eco test-array-lp test-clocks-lp test-proofs-lp \
-	test-sram-clocks test-array-fast test-clocks-fast test-proofs-fast test-array-metal test-clocks-metal test-proofs-metal test-metal-gates
+	test-sram-clocks test-array-fast test-clocks-fast test-proofs-fast test-array-metal test-clocks-metal test-proofs-metal test-metal-gates \
+	test-pclk-stop test-pclk-stop-fast
 
 test-model:
 	$(TCLSH) tests/model/model_test.tcl
@@ -58,6 +59,15 @@ test-clocks-metal: build/metal/design.json
 
 test-clocks-verilator:
 	VERILATOR=$(VERILATOR) tests/clocks/run.sh
+
+# pclk held low around short core resets and started again across the ready level's rise, with a write set up
+# at the first edges. A write refused with pslverr must not have been carried out, and one that starts 100 ns
+# after the reset must be served.
+test-pclk-stop:
+	PCLK_STOP_SIM="$(SIM) $(SIM_FLAGS)" tests/pclk_stop/run.sh
+
+test-pclk-stop-fast: build/fast/design.json
+	PCLK_STOP_SIM="$(SIM) $(SIM_FLAGS)" tests/pclk_stop/run.sh -rtl build/fast/rtl -period 1.000
 
 # Proofs of schedule facts that the tests lean on, each also run on a bad copy where it must fail.
 test-proofs:
