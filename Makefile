@@ -39,10 +39,12 @@ LP_DESIGN_JSON := $(LP)/design.json
 LP_STAMPS := $(LP)/stamps
 LP_PATCH := lp/low_power.patch
 
+# Every layout takes the pin places of the released revisions, so that each fits the same slot.
 LP_PIN_PLACES := lp/pin_places.tcl
+export PIN_PLACES := $(LP_PIN_PLACES)
 
 # The 1 GHz speed grade: the derivative's RTL patched again in a copy, and laid out anew with the core clock at
-# 1.000 ns, in the derivative's slot. The derivative's pins are the second revision's, so it takes the same list.
+# 1.000 ns, in the derivative's slot.
 FAST := build/fast
 FAST_RTL := $(FAST)/rtl
 FAST_RTL_FILES := $(addprefix $(FAST_RTL)/,$(notdir $(RTL_FILES)))
@@ -63,19 +65,18 @@ METAL_BENCH_PATCH := metal/bench.patch
 METAL_MODEL_PATCH := metal/model.patch
 # bench runs added to the speed grade's
 METAL_RUNS := +test=drop_traffic +test=drop_regions +test=drop_resets
-# The router's scratch session runs again with other source pins for branches that it could not route clean.
+# The router's scratch session runs again with other source pins for branches that it could not route clean, or
+# that meet their net only in its pin once the final DEF is read afresh.
 METAL_ROUTE_ATTEMPTS := 1 2 3 4
 
 # The constraints read the core clock's period from CLK_PERIOD_PS, and take 1176 ps where it is unset.
 ifeq ($(LAYOUT),lp)
 LAYOUT_DESIGN_JSON := $(LP_DESIGN_JSON)
 LAYOUT_RTL_FILES := $(LP_RTL_FILES)
-export PIN_PLACES := $(LP_PIN_PLACES)
 unexport CLK_PERIOD_PS FLOW_VARIANT
 else ifeq ($(LAYOUT),fast)
 LAYOUT_DESIGN_JSON := $(FAST_DESIGN_JSON)
 LAYOUT_RTL_FILES := $(FAST_RTL_FILES)
-export PIN_PLACES := $(LP_PIN_PLACES)
 export CLK_PERIOD_PS := 1000
 export FLOW_VARIANT := fast
 else
@@ -314,7 +315,7 @@ metal_picture: $(METAL_FINAL)/layout.png $(METAL_FINAL)/change.png
 
 $(FAST_STAMPS)/metal_synth.md5: $(METAL_DESIGN_JSON) $(METAL_RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FUNC) tools/tools.mk
 $(FAST_STAMPS)/metal.md5: $(FAST)/final/clu.odb flow/metal.tcl flow/metal_route.tcl flow/metal_finish.tcl \
-    scripts/metal_routes.py $(FLOW_COMMON) $(SDC_FUNC) $(PNR_HOOKS)
+    flow/metal_extract.tcl scripts/metal_routes.py $(FLOW_COMMON) $(SDC_FUNC) $(PNR_HOOKS)
 $(FAST_STAMPS)/metal_gds.md5: $(METAL_FINAL)/clu.def flow/gds.py flow/settings.tcl
 
 $(METAL)/synth/clu.v: $(FAST_STAMPS)/metal_synth.md5
@@ -330,12 +331,17 @@ $(METAL_FINAL)/clu.odb $(METAL_FINAL)/clu.def $(METAL_FINAL)/clu.v &: $(FAST_STA
 	        $(METAL)/scratch.def || exit 1; \
 	    LAYOUT_DIR=$(FAST) $(call pnr_run,flow/metal_route.tcl,$(METAL)/logs/route_$$attempt.log) || exit 1; \
 	    if python3 scripts/metal_routes.py check $(METAL)/edit.def $(METAL)/route_nets.txt $(METAL)/avoid.txt \
-	        $(METAL)/scratch_drc.rpt; then break; fi; \
+	            $(METAL)/scratch_drc.rpt; then \
+	        python3 scripts/metal_routes.py splice $(METAL)/edit.def $(METAL)/route_nets.txt $(METAL)/avoid.txt \
+	            $(METAL)/scratch_routed.def $(METAL)/metal.def || exit 1; \
+	        LAYOUT_DIR=$(FAST) CLK_PERIOD_PS=1000 $(call pnr_run,flow/metal_finish.tcl,$(METAL)/logs/finish.log) \
+	            || exit 1; \
+	        LAYOUT_DIR=$(FAST) $(call pnr_run,flow/metal_extract.tcl,$(METAL)/logs/extract_$$attempt.log) || exit 1; \
+	        if python3 scripts/metal_routes.py connected $(METAL)/edit.def $(METAL)/route_nets.txt \
+	            $(METAL)/avoid.txt $(METAL)/check.spef; then break; fi; \
+	    fi; \
 	    if [ $$attempt = $(lastword $(METAL_ROUTE_ATTEMPTS)) ]; then exit 1; fi; \
 	done
-	python3 scripts/metal_routes.py splice $(METAL)/edit.def $(METAL)/route_nets.txt $(METAL)/avoid.txt \
-	    $(METAL)/scratch_routed.def $(METAL)/metal.def
-	LAYOUT_DIR=$(FAST) CLK_PERIOD_PS=1000 $(call pnr_run,flow/metal_finish.tcl,$(METAL)/logs/finish.log)
 
 $(METAL_FINAL)/clu.gds: $(FAST_STAMPS)/metal_gds.md5
 	$(PYTHON_EXE) flow/gds.py $(METAL_FINAL)/clu.def $@ 2>&1 | tee $(METAL)/logs/gds.log

@@ -5,6 +5,8 @@ scratch EDIT LIST AVOID OUT: a copy of the edited layout in which every net that
 special net, its wires fixed shapes, and each branch is a two-pin net of its own.
 check EDIT LIST AVOID REPORT: fails on violations of the change's nets that the scratch route left, and adds
 the source pins of the branches that have them to AVOID.
+connected EDIT LIST AVOID SPEF: fails on a changed net whose parasitics, extracted from the final DEF, fall in
+more than one piece, and adds the source pins of the branches that are cut off to AVOID.
 splice EDIT LIST AVOID ROUTED OUT: the edited layout with the cuts made and the routes of the scratch session
 added to their nets.
 
@@ -478,6 +480,82 @@ def check(edit, listing, avoid, report):
     print("check: the change's nets are clean in the scratch route")
 
 
+def spef_pieces(path, names):
+    """For each named net, its pins (instance/pin, without escapes) mapped to the piece of its resistor network
+    that holds them."""
+    text = open(path).read()
+    plain = lambda name: name.replace("\\", "")
+    index = {}
+    for number, name in re.findall(r"^\*(\d+) (\S+)$", text[:text.index("*D_NET")], re.M):
+        index[number] = plain(name)
+    wanted = {plain(name) for name in names}
+    pieces = {}
+    for block in text.split("*D_NET ")[1:]:
+        head = block.split()[0]
+        name = index.get(head[1:], plain(head))
+        if name not in wanted:
+            continue
+        if "*CONN" not in block or "*RES" not in block:
+            sys.exit("net %s has no connections or resistors in %s" % (name, path))
+        links = {}
+        for line in block[block.index("*RES"):block.index("*END")].split("\n")[1:]:
+            fields = line.split()
+            if len(fields) >= 3:
+                links.setdefault(fields[1], set()).add(fields[2])
+                links.setdefault(fields[2], set()).add(fields[1])
+        piece = {}
+        for node in links:
+            if node in piece:
+                continue
+            piece[node] = node
+            stack = [node]
+            while stack:
+                for other in links[stack.pop()]:
+                    if other not in piece:
+                        piece[other] = node
+                        stack.append(other)
+        pins = {}
+        for line in block[block.index("*CONN"):block.index("*CAP")].split("\n"):
+            fields = line.split()
+            if fields and fields[0] == "*I":
+                inst, pin = fields[1].rsplit(":", 1)
+                inst = index.get(inst[1:], plain(inst))
+                pins["%s/%s" % (inst, pin)] = piece.get(fields[1])
+        pieces[name] = pins
+    missing = wanted - set(pieces)
+    if missing:
+        sys.exit("nets not in %s: %s" % (path, " ".join(sorted(missing))))
+    return pieces
+
+
+def connected(edit, listing, avoid, spef):
+    """Each changed net in one piece. A branch whose loads lie in another piece than its source pin gets the
+    source on the avoid list, and the check fails."""
+    routes, cuts, branches = read_list(listing)
+    groups = branch_groups(branches, read_avoid(avoid))
+    names = set(routes) | {net for net, source, loads, shapes in groups}
+    pieces = spef_pieces(spef, names)
+    failing = []
+    for name in sorted(routes):
+        if len(set(pieces[name].values())) != 1:
+            failing.append(name)
+            print("net %s is in %d pieces" % (name, len(set(pieces[name].values()))))
+    with open(avoid, "a") as out:
+        for net, source, loads, shapes in groups:
+            pins = pieces[net]
+            source_piece = pins.get("%s/%s" % tuple(part.replace("\\", "") for part in source))
+            cut_off = [load for load in loads
+                       if pins.get("%s/%s" % tuple(part.replace("\\", "") for part in load)) != source_piece]
+            if source_piece is None or cut_off:
+                failing.append(net)
+                print("net %s: %s cut off from %s/%s" % (net, " ".join("%s/%s" % load for load in cut_off),
+                                                         source[0], source[1]))
+                out.write("%s %s %s\n" % (net, source[0], source[1]))
+    if failing:
+        sys.exit("%d changed nets are not in one piece" % len(failing))
+    print("connected: %d routed nets and %d branches in one piece each" % (len(routes), len(groups)))
+
+
 if __name__ == "__main__":
     if len(sys.argv) == 6 and sys.argv[1] == "scratch":
         scratch(*sys.argv[2:])
@@ -485,5 +563,7 @@ if __name__ == "__main__":
         splice(*sys.argv[2:])
     elif len(sys.argv) == 6 and sys.argv[1] == "check":
         check(*sys.argv[2:])
+    elif len(sys.argv) == 6 and sys.argv[1] == "connected":
+        connected(*sys.argv[2:])
     else:
         sys.exit(__doc__)
