@@ -164,7 +164,7 @@ proc port_names {patterns} {
     return $names
 }
 
-# The low-power derivative takes the released layout's pin places, so that it fits the same slot.
+# A layout takes the released revisions' pin places when given them, so that it fits the same slot.
 if {[info exists ::env(PIN_PLACES)] && $::env(PIN_PLACES) ne ""} {
     source $::env(PIN_PLACES)
 } else {
