@@ -274,11 +274,12 @@ at a time and accesses are carried out in bus order.
 * The core also drives a ready level to the bridge. It is 0 from edge F+4 of any core reset (section
   Resets) until edge L+45 at least, and after that until the core has seen the request low, and 1
   otherwise. Each low therefore lasts at least 41 ``clk`` cycles, and the bridge sees every core reset
-  before the core can take an access again. A request that the core first sees less than 12 cycles after
+  before the core can take an access again. A request that the core first sees less than 24 cycles after
   the level rose may have been started on the bridge's copy from before the reset (``pclk`` stopped during
   it), so the core does not take it and drops the level again until the request falls. While the bridge's
-  synchronized copy is 0 and the acknowledge is not up, it ends a waiting access, or a new one, with
-  ``pslverr`` = 1 and drops its request. Until two
+  synchronized copy is 0 and the acknowledge is not up, it ends a waiting access with ``pslverr`` = 1 and
+  drops its request. A new access is refused so only two edges after its setup phase was sampled, on a
+  copy taken during it, since the copy may be from before a ``pclk`` stop. Until two
   edges after an APB reset the synchronized copies hold no real sample, and the bridge makes an access wait
   rather than refuse it.
 * The acknowledge ranks above the ready level. The core holds it through a core reset until it has seen

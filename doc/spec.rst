@@ -1114,15 +1114,19 @@ Changes after freeze:
    * - Commit
      - Change
      - Reason
-   * - 80f093c and ecbd3ab (2026-12-22), ``clu_regs``, ``clu_apb_bridge``, ``clu_sync``, ``clu_summer``
+   * - 80f093c, ecbd3ab and 0de0210 (2026-12-22), ``clu_regs``, ``clu_apb_bridge``, ``clu_sync``,
+       ``clu_summer``
      - The core's request synchronizer has no reset. The acknowledge falls only with the request, through
        a core reset too, and a table write that its macro carries out at the first reset edge is
        acknowledged. The ready level holds low for 40 cycles after a core reset ends and reaches the bridge
        two cycles after the core's own copy. The bridge ranks the acknowledge above the ready level.
-       ``send_select`` is reset. In ecbd3ab, a request first seen within 12 cycles of the ready level's rise
-       is refused, for a bridge whose copy of the level is from before the reset because ``pclk`` stopped.
+       ``send_select`` is reset. In ecbd3ab and 0de0210, a request first seen within 24 cycles of the ready
+       level's rise is refused, and the bridge refuses a new access only on a sample of the level taken
+       during it, since its copy may be from before a ``pclk`` stop.
      - Failing test, ``+test=core_reset``: a write refused with ``pslverr`` at a short core reset had been
        carried out, a table write whose acknowledge the reset cleared or whose macro wrote at the first
        reset edge was refused, and ``rec_data`` was not zero with ``rec_valid`` 0 after a one-edge reset
-       (interface, sections Resets and Record stream). In every revision, since each is built on this RTL.
+       (interface, sections Resets and Record stream). With ``pclk`` stopped over a core reset, an access
+       at the first edges after it could be refused although carried out, or refused 100 ns and more after
+       the reset (``make test-pclk-stop``). In every revision, since each is built on this RTL.
 
