@@ -293,36 +293,47 @@ def apply_cuts(name, statements, pins):
 
 
 def prune_stacks(statements, cut_points):
-    """Drops what stood on a via that a cut removed and now leads nowhere, so that it does not shut the pin
-    in: the M2 landing and the via up at that point, and the one M3 wire that rises from it, with the via
-    at the wire's other end when nothing else of the net meets that end on M3. A point where an M2 wire
-    also ends keeps everything, since the net goes on from there."""
-    def shape(statement):
+    """Drops the M2 wiring that led only to a via that a cut removed, so that it does not shut the pin in: from
+    the cut point the M2 wires are followed while each point has no other wire or via, up to and including a
+    via to M3. M3 stays, since a stub there does not cover the pin and keeps its area."""
+    edges = {}    # statement -> the two points that it joins, a point being (layer, x, y)
+    anchors = set()
+    for statement in statements:
         layer, taper, items = parse_statement(statement)
         points = resolve([values for kind, values in items if kind == "point"])
-        kinds = [kind for kind, value in items if kind != "point"]
-        return layer, points, kinds
-
-    def ends_at(layer, point):
-        return [s for s in statements if shape(s)[0] == layer and len(shape(s)[1]) == 2 and not shape(s)[2]
-                and point in shape(s)[1]]
+        vias = [value for kind, value in items if kind == "via"]
+        if layer in ("M2", "M3") and len(points) == 2 and not vias:
+            edges[statement] = ((layer,) + points[0], (layer,) + points[1])
+        elif len(points) == 1 and vias:
+            name = vias[0].upper()
+            if name.startswith(("VIA23", "VIA2_")):
+                edges[statement] = (("M2",) + points[0], ("M3",) + points[0])
+            elif name.startswith(("VIA12", "VIA1_")):
+                anchors.add(("M2",) + points[0])
+            else:
+                anchors.add(("M3",) + points[0])
+        elif len(points) >= 2:
+            anchors.update((layer,) + point for point in points)
+    patches = {}
+    for statement in statements:
+        layer, taper, items = parse_statement(statement)
+        points = resolve([values for kind, values in items if kind == "point"])
+        if len(points) == 1 and [kind for kind, _ in items] == ["point", "rect"]:
+            patches.setdefault((layer,) + points[0], []).append(statement)
 
     dropped = set()
-    for point in cut_points:
-        if ends_at("M2", point):
-            continue
-        risers = ends_at("M3", point)
-        if len(risers) != 1:
-            continue
-        riser = risers[0]
-        other = [p for p in shape(riser)[1] if p != point][0]
-        dropped.add(riser)
-        dropped.update(s for s in statements if shape(s)[0] in ("M2", "M3") and shape(s)[1] == [point])
-        others = [s for s in statements if s != riser and shape(s)[0] == "M3" and other in shape(s)[1]]
-        if not others:
-            dropped.update(s for s in statements if shape(s)[0] == "M2" and shape(s)[1] == [other]
-                           and "via" in shape(s)[2])
-    return [s for s in statements if s not in dropped]
+    for x, y in cut_points:
+        node = ("M2", x, y)
+        while node[0] == "M2" and node not in anchors:
+            dropped.update(patches.get(node, []))
+            leaving = [statement for statement, ends in edges.items()
+                       if statement not in dropped and node in ends]
+            if len(leaving) != 1:
+                break
+            dropped.add(leaving[0])
+            ends = edges[leaving[0]]
+            node = ends[1] if ends[0] == node else ends[0]
+    return [statement for statement in statements if statement not in dropped]
 
 
 def held(statement):
