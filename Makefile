@@ -65,9 +65,10 @@ METAL_BENCH_PATCH := metal/bench.patch
 METAL_MODEL_PATCH := metal/model.patch
 # bench runs added to the speed grade's
 METAL_RUNS := +test=drop_traffic +test=drop_regions +test=drop_resets
-# The router's scratch session runs again with other source pins for branches that it could not route clean, or
-# that meet their net only in its pin once the final DEF is read afresh.
-METAL_ROUTE_ATTEMPTS := 1 2 3 4
+# The router's scratch session runs again with other source pins for branches that it could not route clean,
+# whose source landing another new wire crowds, or that meet their net only in its pin once the final DEF is read
+# afresh.
+METAL_ROUTE_ATTEMPTS := 1 2 3 4 5 6
 
 # The constraints read the core clock's period from CLK_PERIOD_PS, and take 1176 ps where it is unset.
 ifeq ($(LAYOUT),lp)
@@ -331,9 +332,9 @@ $(METAL_FINAL)/clu.odb $(METAL_FINAL)/clu.def $(METAL_FINAL)/clu.v &: $(FAST_STA
 	        $(METAL)/scratch.def || exit 1; \
 	    LAYOUT_DIR=$(FAST) $(call pnr_run,flow/metal_route.tcl,$(METAL)/logs/route_$$attempt.log) || exit 1; \
 	    if python3 scripts/metal_routes.py check $(METAL)/edit.def $(METAL)/route_nets.txt $(METAL)/avoid.txt \
-	            $(METAL)/scratch_drc.rpt; then \
-	        python3 scripts/metal_routes.py splice $(METAL)/edit.def $(METAL)/route_nets.txt $(METAL)/avoid.txt \
-	            $(METAL)/scratch_routed.def $(METAL)/metal.def || exit 1; \
+	            $(METAL)/scratch_drc.rpt \
+	        && python3 scripts/metal_routes.py splice $(METAL)/edit.def $(METAL)/route_nets.txt $(METAL)/avoid.txt \
+	            $(METAL)/scratch_routed.def $(METAL)/metal.def; then \
 	        LAYOUT_DIR=$(FAST) CLK_PERIOD_PS=1000 $(call pnr_run,flow/metal_finish.tcl,$(METAL)/logs/finish.log) \
 	            || exit 1; \
 	        LAYOUT_DIR=$(FAST) $(call pnr_run,flow/metal_extract.tcl,$(METAL)/logs/extract_$$attempt.log) || exit 1; \

@@ -8,7 +8,7 @@ the source pins of the branches that have them to AVOID.
 connected EDIT LIST AVOID SPEF: fails on a changed net whose parasitics, extracted from the final DEF, fall in
 more than one piece, and adds the source pins of the branches that are cut off to AVOID.
 splice EDIT LIST AVOID ROUTED OUT: the edited layout with the cuts made and the routes of the scratch session
-added to their nets.
+added to their nets; fails, with the source on AVOID, where another new wire crowds a branch's source landing.
 
 LIST is the change's routing list: 'route NET', 'cut NET XMIN YMIN XMAX YMAX' and
 'branch NET LOAD_INST LOAD_PIN FROM_INST FROM_PIN SHAPES', one line for each candidate source pin of a
@@ -421,6 +421,36 @@ def scratch(edit, listing, avoid, out):
     print("scratch: %d fixed nets, %d to route, %d branches" % (len(special), len(routes), len(branches)))
 
 
+SPACING = 18  # dbu kept between a restored landing and another net's new wiring
+
+
+def shapes_of(statements):
+    """Rectangles (layer, x_min, y_min, x_max, y_max) of routing statements, a via taken as a square of
+    SPACING on each side on both of its metals."""
+    result = []
+    for statement in statements:
+        layer, taper, items = parse_statement(statement)
+        points = resolve([values for kind, values in items if kind == "point"])
+        half = WIDTH.get(layer, 18) // 2
+        for (x1, y1), (x2, y2) in zip(points, points[1:]):
+            result.append((layer, min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half))
+        if len(points) == 1:
+            x, y = points[0]
+            for kind, value in items:
+                if kind == "rect":
+                    result.append((layer, x + value[0], y + value[1], x + value[2], y + value[3]))
+                elif kind == "via":
+                    upper = "M%d" % (int(layer[1]) + 1)
+                    for metal in (layer, upper):
+                        result.append((metal, x - SPACING, y - SPACING, x + SPACING, y + SPACING))
+    return result
+
+
+def too_close(first, second):
+    return (first[0] == second[0] and first[1] - SPACING < second[3] and second[1] - SPACING < first[3]
+            and first[2] - SPACING < second[4] and second[2] - SPACING < first[4])
+
+
 def splice(edit, listing, avoid, routed, out):
     head, nets, tail = read_def(edit)
     routes, cuts, branches = read_list(listing)
@@ -430,7 +460,34 @@ def splice(edit, listing, avoid, routed, out):
         header, kind, statements = split_net(block)
         wiring[net_name(block)] = statements
     added = {}
-    for number, (net, source, loads, shapes) in enumerate(branch_groups(branches, read_avoid(avoid))):
+    groups = branch_groups(branches, read_avoid(avoid))
+    # A branch's source landing is left out of the scratch session, so another new net may have been routed
+    # over it there. That branch then takes another source in the next attempt.
+    own_wiring = {}
+    for block in nets:
+        header, kind, statements = split_net(block)
+        if net_name(block) in cuts:
+            statements = apply_cuts(net_name(block), statements, cuts[net_name(block)])
+        own_wiring[net_name(block)] = statements
+    crowded = []
+    for number, (net, source, loads, shapes) in enumerate(groups):
+        cleared = [statement for statement in own_wiring[net] if statement not in clear_pin(own_wiring[net], shapes)]
+        landing = shapes_of(cleared)
+        for name, statements in wiring.items():
+            if name == "metal_branch_%d" % number or (name in routes and name == net):
+                continue
+            if name.startswith("metal_branch_") and groups[int(name.split("_")[-1])][0] == net:
+                continue
+            if any(too_close(first, second) for first in landing for second in shapes_of(statements)):
+                crowded.append((net, source))
+                print("the landing of %s on %s/%s meets %s" % (net, source[0], source[1], name))
+                break
+    if crowded:
+        with open(avoid, "a") as out_file:
+            for net, source in crowded:
+                out_file.write("%s %s %s\n" % (net, source[0], source[1]))
+        sys.exit("%d branch sources crowded by new wiring" % len(crowded))
+    for number, (net, source, loads, shapes) in enumerate(groups):
         statements = wiring.get("metal_branch_%d" % number)
         if not statements:
             sys.exit("branch %d of %s was not routed" % (number, net))
