@@ -55,7 +55,7 @@ ci-layout:
 	$(MAKE) -j 1 check-placed check-floorplan
 	$(MAKE) -j 1 equiv-placed ci-early
 	$(MAKE) -j 1 test-model test-cases test-proofs test-array test-array-eco test-proofs-eco test-clocks \
-		test-clocks-eco equiv-cell
+		test-clocks-eco test-pclk-stop test-pclk-stop-fast equiv-cell
 
 ci-early:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_THREADS) --early $(PLACED_DEF) --out build/signoff/early
