@@ -295,7 +295,8 @@ def apply_cuts(name, statements, pins):
 def prune_stacks(statements, cut_points):
     """Drops the M2 wiring that led only to a via that a cut removed, so that it does not shut the pin in: from
     the cut point the M2 wires are followed while each point has no other wire or via, up to and including a
-    via to M3. M3 stays, since a stub there does not cover the pin and keeps its area."""
+    via to M3, and short of a via down to another pin. M3 stays, since a stub there does not cover the pin
+    and keeps its area."""
     edges = {}    # statement -> the two points that it joins, a point being (layer, x, y)
     anchors = set()
     for statement in statements:
@@ -330,9 +331,13 @@ def prune_stacks(statements, cut_points):
                        if statement not in dropped and node in ends]
             if len(leaving) != 1:
                 break
-            dropped.add(leaving[0])
             ends = edges[leaving[0]]
-            node = ends[1] if ends[0] == node else ends[0]
+            following = ends[1] if ends[0] == node else ends[0]
+            # a wire into another pin's via stays, since the via needs it to enclose its end
+            if following in anchors:
+                break
+            dropped.add(leaving[0])
+            node = following
     return [statement for statement in statements if statement not in dropped]
 
 

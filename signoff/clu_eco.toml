@@ -131,7 +131,7 @@ reason = "held by the core while the acknowledge is up; taken only once the sync
 [frozen]
 start = "build/clu/final/clu.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["clu_3560", "clu_3561", "clu_3562", "clu_3563", "clu_3564", "_054222_",
+except = ["clu_3584", "clu_3585", "clu_3586", "clu_3587", "clu_3588", "_078469_",
           "u_sequencer.quiet_iteration[0]$_DFFE_PP_", "u_sequencer.quiet_iteration[1]$_DFFE_PP_", "u_sequencer.quiet_iteration[2]$_DFFE_PP_",
           "u_sequencer.quiet_iteration[3]$_DFFE_PP_", "u_sequencer.quiet_iteration[4]$_DFFE_PP_", "u_summer.ctx_iteration[0]$_DFFE_PP_",
           "u_summer.ctx_iteration[1]$_DFFE_PP_", "u_summer.ctx_iteration[2]$_DFFE_PP_", "u_summer.ctx_iteration[3]$_DFFE_PP_",
