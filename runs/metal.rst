@@ -411,3 +411,40 @@ Not run or open
   which cannot be pointed at them (``runs/drc.rst``, ``signoff/pending``).
 * The speed grade's eight bench runs were not simulated on the metal netlist by the project's own test;
   sign-off's gate-level check ran its workload runs on it.
+
+Release 1.4: the change on the new base
+=======================================
+
+The speed grade was laid out anew in release 1.4, with the fix of the core reset handshake in its RTL, so
+the script ran again on the new base (release clone at 650a982, 2026-12-22). It took 25 gates and 3
+flops of the pool, as before, from the groups apb0, regs0, array0, array3, sequencer0 and stream1, each
+gate 0.3 to 34.6 um from the centre of its pins, and made 25 new nets, 56 pin cuts and 27 branched loads:
+
+::
+
+    Register u_regs.ctrl_drop on spare_regs0_sdfh_0, leaf clknet_leaf_54_clk_trunk_23861
+    Register u_stream_in.region_drop on spare_apb0_sdfh_0, leaf clknet_leaf_84_clk_trunk_23861
+    Register u_sequencer.back_drop on spare_sequencer0_sdfh_1, leaf clknet_leaf_89_clk_trunk_23861
+    Metal change: 25 gates and 3 registers from the pool
+    Nets: 25 new, 56 pins cut, 27 loads branched
+
+The new base showed three weaknesses of the routing script that the base of release 1.3 had not:
+
+* A cut pin could stay shut in by the wiring that had led to it. Over ``u_sequencer.emit_start/D`` the old
+  net's M2 landing, its V2 and an M3 riser remained once the V1 was cut, and the router stopped with no
+  access point for the pin. Over a spare flop's D pin a tie net's M2 jog did the same. The script now
+  drops, from the cut point, the M2 wires and the via up to M3 that lead nowhere else. It keeps M3, and
+  keeps a wire that runs into another pin's via, since that via needs the wire to enclose it. A first
+  version that took such wires left 10 V1.M2.EN.2 markers, which ``make drc-metal`` found.
+* A branch's source landing is left out of the scratch session so that the router can reach the pin, and
+  the router drew other new nets over two of them. The extraction of the finished layout then stopped on
+  four nets that touched. The splice now measures each restored landing against the other new wiring and,
+  within one spacing, gives the branch another source in the next attempt.
+* Sign-off's extraction found one branch apart from its net, although the session that made the layout
+  extracted it whole: the branch ran along the net's own M2 wire from the source pin's via. The final DEF
+  is now read afresh and extracted in each attempt (``flow/metal_extract.tcl``), and a branch whose loads
+  lie in another piece than its source gets another source.
+
+The build took four attempts: two where the scratch route left a violation on a branch (both sources on
+``_061534_``), one whose two landings were crowded, and a fourth that was clean and whole. Six attempts are
+now allowed.

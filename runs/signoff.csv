@@ -20,69 +20,69 @@ clu_eco,bench_latency_cycles,167
 clu_eco,bench_region_interval_cycles,96
 clu_eco,bench_traffic_end_ns,54463.5
 clu_eco,bench_traffic_start_ns,48283.6
-clu_eco,cell_area_um2,7628.29
+clu_eco,cell_area_um2,7629.6
 clu_eco,core_area_um2,40287.1
 clu_eco,die_area_um2,41166.3
 clu_eco,excepted_endpoints,324
 clu_eco,exceptions,26
-clu_eco,hold_slack_ns,0.008358
-clu_eco,late_change_cells,114
+clu_eco,hold_slack_ns,0.006739
+clu_eco,late_change_cells,109
 clu_eco,max_delays_ns,1.176
 clu_eco,period_ns,1.176
-clu_eco,power_mw,59.863
-clu_eco,setup_slack_ns,0.085053
-clu_eco,synth_cells,49940
-clu_eco,timed_endpoints,34148
-clu_eco,wire_length_um,532170
+clu_eco,power_mw,59.8104
+clu_eco,setup_slack_ns,0.079025
+clu_eco,synth_cells,50019
+clu_eco,timed_endpoints,34208
+clu_eco,wire_length_um,534744
 clu_fast,bench_latency_cycles,167
 clu_fast,bench_region_interval_cycles,96
 clu_fast,bench_traffic_end_ns,53536.5
 clu_fast,bench_traffic_start_ns,48281.5
-clu_fast,cell_area_um2,7555.31
+clu_fast,cell_area_um2,7584.18
 clu_fast,core_area_um2,40287.1
 clu_fast,die_area_um2,41166.3
 clu_fast,excepted_endpoints,324
 clu_fast,exceptions,26
-clu_fast,hold_slack_ns,0.008415
+clu_fast,hold_slack_ns,0.008679
 clu_fast,max_delays_ns,1
 clu_fast,period_ns,1
-clu_fast,power_mw,40.4492
-clu_fast,setup_slack_ns,0.071372
-clu_fast,synth_cells,48599
-clu_fast,timed_endpoints,31988
-clu_fast,wire_length_um,538839
+clu_fast,power_mw,40.4318
+clu_fast,setup_slack_ns,0.058209
+clu_fast,synth_cells,48780
+clu_fast,timed_endpoints,32048
+clu_fast,wire_length_um,544128
 clu_lp,bench_latency_cycles,167
 clu_lp,bench_region_interval_cycles,96
 clu_lp,bench_traffic_end_ns,54463.5
 clu_lp,bench_traffic_start_ns,48283.6
-clu_lp,cell_area_um2,7648.61
+clu_lp,cell_area_um2,7654.84
 clu_lp,core_area_um2,40287.1
 clu_lp,die_area_um2,41166.3
 clu_lp,excepted_endpoints,324
 clu_lp,exceptions,26
-clu_lp,hold_slack_ns,0.008851
+clu_lp,hold_slack_ns,0.006949
 clu_lp,max_delays_ns,1.176
 clu_lp,period_ns,1.176
-clu_lp,power_mw,38.3943
-clu_lp,setup_slack_ns,0.060044
-clu_lp,synth_cells,49977
-clu_lp,timed_endpoints,31952
-clu_lp,wire_length_um,551501
+clu_lp,power_mw,38.4075
+clu_lp,setup_slack_ns,0.077066
+clu_lp,synth_cells,50046
+clu_lp,timed_endpoints,32012
+clu_lp,wire_length_um,551748
 clu_metal,bench_latency_cycles,167
 clu_metal,bench_region_interval_cycles,96
 clu_metal,bench_traffic_end_ns,53536.5
 clu_metal,bench_traffic_start_ns,48281.5
-clu_metal,cell_area_um2,7555.31
+clu_metal,cell_area_um2,7584.18
 clu_metal,core_area_um2,40287.1
 clu_metal,die_area_um2,41166.3
 clu_metal,excepted_endpoints,324
 clu_metal,exceptions,26
-clu_metal,hold_slack_ns,0.008415
+clu_metal,hold_slack_ns,0.008679
 clu_metal,max_delays_ns,1
 clu_metal,metal_only_cells,0
 clu_metal,period_ns,1
-clu_metal,power_mw,40.4499
-clu_metal,setup_slack_ns,0.071372
-clu_metal,synth_cells,48523
-clu_metal,timed_endpoints,31994
-clu_metal,wire_length_um,539854
+clu_metal,power_mw,40.4324
+clu_metal,setup_slack_ns,0.058209
+clu_metal,synth_cells,48667
+clu_metal,timed_endpoints,32054
+clu_metal,wire_length_um,545158
