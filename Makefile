@@ -337,7 +337,11 @@ $(METAL_FINAL)/clu.odb $(METAL_FINAL)/clu.def $(METAL_FINAL)/clu.v &: $(FAST_STA
 	            $(METAL)/scratch_routed.def $(METAL)/metal.def; then \
 	        LAYOUT_DIR=$(FAST) CLK_PERIOD_PS=1000 $(call pnr_run,flow/metal_finish.tcl,$(METAL)/logs/finish.log) \
 	            || exit 1; \
-	        LAYOUT_DIR=$(FAST) $(call pnr_run,flow/metal_extract.tcl,$(METAL)/logs/extract_$$attempt.log) || exit 1; \
+	        rm -f $(METAL)/check.def $(METAL)/check.odb $(METAL)/check.spef; \
+	        METAL_EXTRACT_STEP=write LAYOUT_DIR=$(FAST) \
+	            $(call pnr_run,flow/metal_extract.tcl,$(METAL)/logs/extract_write_$$attempt.log) || exit 1; \
+	        METAL_EXTRACT_STEP=read LAYOUT_DIR=$(FAST) \
+	            $(call pnr_run,flow/metal_extract.tcl,$(METAL)/logs/extract_read_$$attempt.log) || exit 1; \
 	        if python3 scripts/metal_routes.py connected $(METAL)/edit.def $(METAL)/route_nets.txt \
 	            $(METAL)/avoid.txt $(METAL)/check.spef; then break; fi; \
 	    fi; \

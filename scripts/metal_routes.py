@@ -451,6 +451,33 @@ def shapes_of(statements):
     return result
 
 
+def segment(statement):
+    """(layer, (x1, y1), (x2, y2)) of a statement that draws one straight wire and nothing else, else None.
+    Points hold only coordinates; a third value (an end extension) makes it None."""
+    layer, taper, items = parse_statement(statement)
+    if taper or [kind for kind, _ in items] != ["point", "point"]:
+        return None
+    if any(len(values) != 2 for kind, values in items):
+        return None
+    first, second = resolve([values for kind, values in items])
+    if first[0] != second[0] and first[1] != second[1]:
+        return None
+    return layer, min(first, second), max(first, second)
+
+
+def covered(piece, wires):
+    """True when the straight wire piece lies on one of wires, on its layer and its track, end to end."""
+    layer, (x1, y1), (x2, y2) = piece
+    for other_layer, (u1, v1), (u2, v2) in wires:
+        if other_layer != layer:
+            continue
+        if y1 == y2 == v1 == v2 and u1 <= x1 and x2 <= u2:
+            return True
+        if x1 == x2 == u1 == u2 and v1 <= y1 and y2 <= v2:
+            return True
+    return False
+
+
 def too_close(first, second):
     return (first[0] == second[0] and first[1] - SPACING < second[3] and second[1] - SPACING < first[3]
             and first[2] - SPACING < second[4] and second[2] - SPACING < first[4])
@@ -501,6 +528,7 @@ def splice(edit, listing, avoid, routed, out):
         added.setdefault(net, []).extend(statements)
     result = []
     duplicates = 0
+    overlaps = 0
     for block in nets:
         name = net_name(block)
         header, kind, statements = split_net(block)
@@ -513,18 +541,26 @@ def splice(edit, listing, avoid, routed, out):
                 sys.exit("net %s uses a held layer" % name)
             statements = wiring[name]
         # A branch starts on its source pin, where the net's own wire already has a via: the router's copy of
-        # that via is dropped, since two cuts in one place are a cut short to the rules.
+        # that via is dropped, since two cuts in one place are a cut short to the rules. A branch wire that runs
+        # along the net's own wire from the pin is dropped too, and the branch meets that wire where it leaves
+        # it: the two copies draw the same metal, and extraction, with the vias' resistance, takes a branch
+        # that starts on the net's junction there as a net of its own.
         present = set(" ".join(statement.split()) for statement in statements)
+        own = [piece for piece in map(segment, statements) if piece]
         for statement in added.get(name, []):
             if is_via(statement) and " ".join(statement.split()) in present:
                 duplicates += 1
+                continue
+            piece = segment(statement)
+            if piece and covered(piece, own):
+                overlaps += 1
                 continue
             statements = statements + [statement]
         result.append(join_net(header, kind or "ROUTED", statements))
     text = head + ["NETS %d ;" % len(result)] + result + ["END NETS"] + tail
     open(out, "w").write("\n".join(text))
-    print("splice: %d nets routed, %d cut, %d branches, %d vias already on the net dropped" %
-          (len(routes), len(cuts), len(branches), duplicates))
+    print("splice: %d nets routed, %d cut, %d branches, %d vias and %d wires already on the net dropped" %
+          (len(routes), len(cuts), len(branches), duplicates, overlaps))
 
 
 def check(edit, listing, avoid, report):
