@@ -420,3 +420,43 @@ the diagnosis and the fix.
      - 7,555
      - 53,848 and 554 spares
      - ``metal.rst``, ``release.rst``
+   * - 2026-12-22 05:50 release 1.4 in a clone brought to 650a982: five layouts on the fixed core reset RTL,
+       whole sign-off runs and own checks in lanes
+     - 650a982
+     - 6
+     - second revision, derivative and speed grade SIGNOFF PASS; metal revision SIGNOFF FAIL on the
+       parasitics of two branched nets; first revision's run not made
+     - +58.2 (speed grade, metal)
+     - 0
+     - +6.7 (second revision)
+     - 0
+     - 0
+     - 7,584 (speed grade)
+     - 54,301 and 554 spares
+     - ``release.rst``, ``metal.rst``
+   * - 2026-12-22 15:31 release 1.4's first revision, rebuilt byte for byte in the working tree, whole run
+       with ``--record`` and own checks
+     - e9662b4
+     - 6
+     - SIGNOFF PASS, 28 passed; own checks pass
+     - +79.0
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 7,616
+     - 54,987
+     - ``release.rst``
+   * - 2026-12-22 15:57 metal revision built again with the splice that leaves out branch wires lying on
+       the net's own, whole run with ``--record`` and own checks
+     - 2b4694b
+     - 6
+     - SIGNOFF PASS, 30 passed; own checks pass but the equivalence job (no answer)
+     - +58.2
+     - 0
+     - +8.7
+     - 0
+     - 0 new in the changed windows
+     - 7,584
+     - 54,301 and 554 spares
+     - ``metal.rst``, ``release.rst``

@@ -440,7 +440,7 @@ The new base showed three weaknesses of the routing script that the base of rele
   the router drew other new nets over two of them. The extraction of the finished layout then stopped on
   four nets that touched. The splice now measures each restored landing against the other new wiring and,
   within one spacing, gives the branch another source in the next attempt.
-* Sign-off's extraction found one branch apart from its net, although the session that made the layout
+* Sign-off's extraction found a branch apart from its net, although the session that made the layout
   extracted it whole: the branch ran along the net's own M2 wire from the source pin's via. The final DEF
   is now read afresh and extracted in each attempt (``flow/metal_extract.tcl``), and a branch whose loads
   lie in another piece than its source gets another source.
@@ -448,3 +448,22 @@ The new base showed three weaknesses of the routing script that the base of rele
 The build took four attempts: two where the scratch route left a violation on a branch (both sources on
 ``_061534_``), one whose two landings were crowded, and a fourth that was clean and whole. Six attempts are
 now allowed.
+
+That layout (DEF dc130859b0f0...) still failed sign-off's parasitics check on ``_000529_`` and ``_006896_``,
+each cut off at the branch to its spare gate (``runs/release.rst``, release 1.4). The project's check had read
+the DEF once and extracted it with the vias at no resistance. Sign-off writes the DEF out, reads that copy
+into a new chip, saves it and extracts the saved database with each cut layer at the kit's via resistance.
+Followed step by step on the same layout, the extraction joined both branches after one reading with no via
+resistance, and cut both off after sign-off's reading, and also after one reading with the vias' resistance.
+Both branches start with an M2 wire that lies on the net's own M2 wire, from the junction at the source
+pin (the via on ``_052330_/A``, the M2 pin of ``u_regs.event_accepted_q/SI``) to the branch's via up. With
+those two wires taken out of the DEF by hand, the same extraction found both nets whole.
+
+So the check now reads the DEF as sign-off does (``flow/metal_extract.tcl``, in two sessions: write, then
+read), and fails on the old layout with both nets. The splice leaves out a branch wire that lies end to end
+on the net's own wire, on its layer and track; the branch then meets that wire where its via leaves it. The
+metal drawn is the same. The layout was built again on 2026-12-22 (DEF af59108c6fba...): four attempts as
+before (two scratch violations on ``_061534_``, one crowded landing), 8 vias and 4 wires already on their
+nets dropped, and the check found the 25 new nets and 20 branches whole. Its whole sign-off run with
+``--record`` gave SIGNOFF PASS, 30 passed, parasitics 0 of 57,881 loaded nets partial at each corner, and
+``make drc-metal`` found no new marker in the 24 windows (``runs/release.rst``, release 1.4).

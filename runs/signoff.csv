@@ -3,19 +3,19 @@ clu,bench_latency_cycles,167
 clu,bench_region_interval_cycles,96
 clu,bench_traffic_end_ns,54463.5
 clu,bench_traffic_start_ns,48283.6
-clu,cell_area_um2,7614.36
+clu,cell_area_um2,7616.04
 clu,core_area_um2,40287.1
 clu,die_area_um2,41166.3
 clu,excepted_endpoints,324
 clu,exceptions,26
-clu,hold_slack_ns,0.008358
+clu,hold_slack_ns,0.006727
 clu,max_delays_ns,1.176
 clu,period_ns,1.176
-clu,power_mw,60.019
-clu,setup_slack_ns,0.08625
-clu,synth_cells,50021
-clu,timed_endpoints,34078
-clu,wire_length_um,529716
+clu,power_mw,59.9672
+clu,setup_slack_ns,0.079025
+clu,synth_cells,49955
+clu,timed_endpoints,34138
+clu,wire_length_um,531537
 clu_eco,bench_latency_cycles,167
 clu_eco,bench_region_interval_cycles,96
 clu_eco,bench_traffic_end_ns,54463.5
@@ -85,4 +85,4 @@ clu_metal,power_mw,40.4324
 clu_metal,setup_slack_ns,0.058209
 clu_metal,synth_cells,48667
 clu_metal,timed_endpoints,32054
-clu_metal,wire_length_um,545158
+clu_metal,wire_length_um,545157
