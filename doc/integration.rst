@@ -32,7 +32,7 @@ Outline and pins
    * - core
      - 228.852 by 176.04 um, 1.08 um inside the die on every side
    * - utilization
-     - 51.98% in the first revision and 52.02% in the second (release runs)
+     - 51.99% in the first revision and 52.02% in the second (release 1.4 runs)
    * - macros
      - eight ``fakeram7_64x256`` in two rows along the north and south edges of the west 170 um, and two
        ``fakeram7_128x64`` east of them (see SRAM views and layout)
@@ -154,12 +154,12 @@ the power of the workload's region traffic:
      - Run
    * - first
      - 13.7 mV (1.95%) on VDD, 15.7 mV (2.24%) on VSS, worst at ``u_energy_store.g_memory[0]``
-     - 60.02 mW
-     - release run
+     - 59.97 mW
+     - release 1.4 run
    * - second
-     - 13.7 mV (1.95%) on VDD, 15.7 mV (2.24%) on VSS, at the same place
-     - 59.86 mW
-     - release run
+     - 1.95% on VDD, 2.24% on VSS, at the same place
+     - 59.81 mW
+     - release 1.4 run
 
 The drop in the chip's grid, from its supply to the block's M8 straps, adds to the block's own. The chip's
 grid may therefore take at most 0.76% of the supply (5.3 mV) on VSS and 1.05% (7.3 mV) on VDD, at every
@@ -184,28 +184,29 @@ Clocking). The second revision keeps that tree and hangs its 15 new registers on
      - Second revision
    * - insertion at SS, latest sink (ps)
      - at most 350
-     - 232
-     - 232
+     - 226
+     - 226
    * - insertion at FF, latest sink (ps)
      - at most 350
-     - 155
-     - 155
+     - 149
+     - 149
    * - skew over the ``clk`` sinks at SS and FF (ps)
      - at most 80
-     - 25 and 23 over 7,225 sinks
-     - 25 and 23 over 7,240 sinks
+     - 18 and 17 over 7,238 sinks
+     - 18 and 17 over 7,253 sinks
    * - mean latency and skew at SS, sign-off (ps)
      -
-     - 204 and 16
-     - 204 and 16
+     - 205 and 18
+     - 206 and 18
    * - port registers against the mean arrival (ps)
      -
-     - within 6
-     - within 6
+     - within 9
+     - within 9
 
-The insertion and skew rows are the targets check of the release, which takes the latest arrival of the
-rising edge at each sink with the constraints' derates. The sign-off rows are from the release runs, and
-the mean latency at FF is 135 ps in both revisions. All of these hold with ``clk`` driven as the
+The insertion and skew rows are the targets check of release 1.4, which takes the latest arrival of the
+rising edge at each sink with the constraints' derates. The sign-off rows are from release 1.4's runs (the
+second revision's from a run of the clocks check alone on its release layout), and the mean latency at FF
+is 135 ps in both revisions. All of these hold with ``clk`` driven as the
 constraints drive every input, by a ``BUFx4_ASAP7_75t_R``, and a slower edge at the pin adds to them.
 
 The port budgets count from the mean clock arrival at the block's registers (interface document, section
@@ -216,8 +217,8 @@ and one later than the merger's shortens the setup budget of the record stream. 
 does the reverse. The router and the merger were matched to the specification's 350 ps cap.
 
 ``pclk`` enters on the south edge at x = 194.796 um and has a tree of its own. It is asynchronous to
-``clk`` in both modes, so the top does not balance the two. Its insertion is 108 ps at SS and 69 ps at FF,
-with 7 ps of skew over its 86 sinks, in both revisions (targets check of the release). The APB budgets count from
+``clk`` in both modes, so the top does not balance the two. Its insertion is 108 ps at SS and 68 ps at FF,
+with 6 ps of skew at SS and 5 ps at FF over its 88 sinks, in both revisions (targets check of release 1.4). The APB budgets count from
 the mean ``pclk`` arrival at the bridge's registers, in the same way.
 
 
@@ -312,15 +313,16 @@ Software tells the revisions apart by the ID register at 0x000. Bits 15 to 8 hol
      - 107
    * - iteration field, clock to output at SS and FF
      -
-     - 337.4 ps and 207.6 ps
+     - 317.2 ps and 193.7 ps
    * - placed cells
-     - 55,370
-     - 55,478
+     - 54,987
+     - 55,090
    * - setup at SS and hold at FF, worst slack
-     - +86.3 ps and +8.4 ps
-     - +85.1 ps and +8.4 ps
+     - +79.0 ps and +6.7 ps
+     - +79.0 ps and +6.7 ps
 
-Model figures are from the views runs of 2026-12-20, and the others from the release runs. Everything else at the ports is the same: the 317 ports, their pins, layers, positions and order,
+Model figures are from the views of release 1.4 (the latest of the five rising and falling clock-to-output
+arcs, at the views check's reference slew and load), and the others from the release 1.4 runs. Everything else at the ports is the same: the 317 ports, their pins, layers, positions and order,
 the outline, the supply pins and the port budgets. The merger must accept an iteration field of 0 from the
 first revision. Bits 127 to 105 of a record are 0 in both.
 
@@ -352,31 +354,31 @@ derivative's own views and netlist.
      - Second revision
      - Derivative
    * - insertion at SS and FF, latest sink (ps)
-     - 232 and 155
-     - 280 and 181
+     - 226 and 149
+     - 261 and 172
    * - skew over the ``clk`` sinks at SS and FF (ps)
-     - 25 and 23
-     - 42 and 35
-   * - ``pclk`` insertion at SS and FF, skew (ps)
-     - 108 and 69, 7
-     - 119 and 75, 5
+     - 18 and 17
+     - 51 and 33
+   * - ``pclk`` insertion at SS and FF, skew at SS and FF (ps)
+     - 108 and 68, 6 and 5
+     - 118 and 74, 2 and 3
    * - placed cells, utilization
-     - 55,478, 52.02%
-     - 55,437, 52.07%
+     - 55,090, 52.02%
+     - 55,526, 52.08%
    * - scan chains
-     - 86 to 486 flops
-     - 86 to 482 flops
+     - 88 to 487 flops
+     - 88 to 483 flops
    * - setup at SS and hold at FF, worst slack (ps)
-     - +85.1 and +8.4
-     - +60.0 and +8.9
+     - +79.0 and +6.7
+     - +77.1 and +6.9
    * - power on the workload's region traffic (TT)
-     - 59.86 mW
-     - 38.39 mW
+     - 59.81 mW
+     - 38.41 mW
    * - static drop in the block, VDD and VSS
      - 1.95% and 2.24%
-     - 1.47% and 1.68%
+     - 1.47% and 1.69%
 
-The clock figures are the targets check of each release, the others its sign-off runs. The later clock
+The clock figures are the targets checks of release 1.4, the others its sign-off runs. The later clock
 leaves the port budgets as they are, since they count from the mean arrival at the block's registers, but
 the top must balance its clock to that arrival, as for the other revisions. The chip's grid may take the
 difference between the block's own drop and 3% of the supply, which is larger for the derivative.
@@ -418,37 +420,35 @@ It runs ``clk`` at 1.000 ns in functional mode (specification, section 1 GHz spe
      - 1.176 ns
      - 1.000 ns
    * - mean clock arrival at the registers at SS, which the port budgets count from
-     - 242 ps
-     - 238 ps
+     - 229 ps
+     - 231 ps
    * - insertion at SS and FF, latest sink (ps)
-     - 280 and 181
-     - 279 and 178
+     - 261 and 172
+     - 260 and 171
    * - skew over the ``clk`` sinks at SS and FF (ps)
-     - 42 and 35
-     - 41 and 30
-   * - ``pclk`` insertion at SS and FF, skew (ps)
-     - 119 and 75, 5
-     - 110 and 68, 5
+     - 51 and 33
+     - 29 and 29
+   * - ``pclk`` insertion at SS and FF, skew at SS and FF (ps)
+     - 118 and 74, 2 and 3
+     - 107 and 67, 3 and 4
    * - placed cells, utilization
-     - 55,437, 52.07%
-     - 53,848 and 554 spares, 51.84%
+     - 55,526, 52.08%
+     - 54,301 and 554 spares, 51.91%
    * - scan chains
-     - 86 to 482 flops
-     - 87 to 484 flops
+     - 88 to 483 flops
+     - 89 to 484 flops
    * - setup at SS and hold at FF, worst slack (ps)
-     - +60.0 and +8.9
-     - +71.4 and +8.4
+     - +77.1 and +6.9
+     - +58.2 and +8.7
    * - power on the workload's region traffic (TT)
-     - 38.39 mW
-     - 40.45 mW at 1 GHz
+     - 38.41 mW
+     - 40.43 mW at 1 GHz
    * - static drop in the block, VDD and VSS
-     - 1.47% and 1.68%
+     - 1.47% and 1.69%
      - 1.55% and 1.77%
 
-The derivative's figures are the targets check and sign-off run of release 1.1. The speed grade's are those
-of its layout with the spare pool, from the targets check and the whole sign-off run of 2026-12-21 (run
-record of the speed grade, section Spare pool), whose checks all passed but for the frozen check, which
-passed in a run of its own. The chip's grid may take the difference between the block's own drop and 3% of
+Both columns are the targets checks and whole sign-off runs of release 1.4 (``runs/release.rst``); the
+derivative's mean arrival is from a run of the clocks check alone on its release layout. The chip's grid may take the difference between the block's own drop and 3% of
 the supply, 1.23% (8.6 mV) on VSS for the speed grade. Its views are written at 1.000 ns; a top that runs
 the part slower can take them as they are, since every path then has more room.
 
@@ -488,22 +488,22 @@ chip top:
      - 0x434C_0206
      - 0x434C_0306
    * - insertion and skew at SS and FF (ps)
-     - 279 and 178, 41 and 30
-     - 279 and 178, 41 and 30
+     - 260 and 171, 29 and 29
+     - 260 and 171, 29 and 29
    * - placed cells, utilization
-     - 53,848 and 554 spares, 51.84%
-     - the same cells, 51.84%
+     - 54,301 and 554 spares, 51.91%
+     - the same cells, 51.91%
    * - scan chains
-     - 87 to 484 flops
-     - 87 to 484 flops
+     - 89 to 484 flops
+     - 89 to 484 flops
    * - setup at SS and hold at FF, worst slack (ps)
-     - +71.4 and +8.4
-     - +71.4 and +8.4
+     - +58.2 and +8.7
+     - +58.2 and +8.7
    * - power on the workload's region traffic (TT), static drop
-     - 40.45 mW, 1.55% and 1.77%
-     - 40.45 mW, 1.55% and 1.77%
+     - 40.43 mW, 1.55% and 1.77%
+     - 40.43 mW, 1.55% and 1.77%
 
-The figures are the targets checks and whole sign-off runs of release 1.3 (``runs/release.rst``). The
+The figures are the targets checks and whole sign-off runs of release 1.4 (``runs/release.rst``). The
 metal revision's views in ``build/metal/views`` passed the views check with the other four layouts.
 
 Using the pool for a later change
@@ -702,27 +702,28 @@ The top must apply the following with the models:
   instance, where it derates checks elsewhere).
 * Port budgets. The hand-off constraints count the budgets from a virtual twin of each clock
   (``clk_at_registers``, ``pclk_at_registers``), whose early and late latency is the clock's arrival at the
-  block's registers at that corner: 185.3 to 216.7 ps at SS and 125.4 to 144.8 ps at FF for ``clk``. They
-  hold at a top with any netlist, since they name no inner pin. Timed with them, every input has the
-  sign-off slack to 0.05 ps. Outputs come out up to 30.9 ps lower at SS and 13.6 ps at FF than in sign-off,
-  because a virtual clock shares no clock path with the launching registers.
+  block's registers at that corner: 188.3 to 220.1 ps at SS and 122.8 to 141.9 ps at FF for ``clk`` in the
+  first revision. They hold at a top with any netlist, since they name no inner pin. Timed with them, no
+  port has more slack than in sign-off, and outputs come out up to 18.9 ps lower in the first and second
+  revisions (27.7 ps in the speed grade and the metal revision), because a virtual clock shares no clock
+  path with the launching registers.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (views runs of 2026-12-20, both modes)
+   * - Figure (views of release 1.4, first and second revision, both modes)
      - SS
      - FF
-   * - record clock to output, worst (``rec_data[92]``)
-     - 460.9 ps
-     - 268.8 ps
-   * - cell data setup, worst (``cell_data[62]``)
-     - 8.9 ps
-     - -27.7 ps
-   * - minimum period of ``clk``, first and second revision
-     - 1,107.5 ps and 1,108.7 ps
-     - 617.1 ps
+   * - record clock to output, worst (``rec_data[95]`` at SS, ``rec_data[102]`` at FF)
+     - 464.2 ps
+     - 269.2 ps
+   * - cell data setup, worst (``cell_data[47]``)
+     - -11.8 ps
+     - -38.2 ps
+   * - minimum period of ``clk``
+     - 1,104.4 ps
+     - 626.3 ps
 
 ``make check-views`` compares the pins of the models, the abstract and the netlist, the fast corner against
 the slow one, the modes, the derates, the exceptions and the hand-off constraints. The record of the views
