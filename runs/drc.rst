@@ -273,3 +273,63 @@ clips, and the SRAMs are black boxes. The layout was then rebuilt with four dupl
 windows and markers do not change. The metal revision's release run drew the sign-off's default 87
 windows on it (``runs/release.rst``).
 
+
+Release 1.4
+-----------
+
+The five layouts of release 1.4 were laid out anew (``runs/release.rst``). Each had the sign-off's default
+draw of 87 windows in its whole run, with no violation. Seeds 2 to 4 then ran on the final GDS of the first
+revision, the second, the derivative and the speed grade in the working tree on 2026-12-22, from 18:01 to
+18:53, five runs at a time at 3 threads each:
+
+::
+
+    signoff run signoff/NAME.toml --only drc --seed N -j 3 --out build/signoff/drc_NAME_seedN
+
+All twelve gave PASS with no violation outside the rules that stock blocks break. Markers of those rules (not
+judged), and windows by ``scripts/drc_windows.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout (final DEF)
+     - Default draw
+     - Seed 2
+     - Seed 3
+     - Seed 4
+     - Windows checked
+   * - first revision (42550c8b40d3...)
+     - 46,705
+     - 44,688
+     - 48,390
+     - 45,825
+     - 170 of 432 (39.4%), the default draw's 87 and 38, 31 and 14 new
+   * - second revision (0e84a0334bb5...)
+     - whole run of the clone
+     - 44,888
+     - 48,624
+     - 46,031
+     - 154 of 432 (35.6%) in the three seeds
+   * - derivative (1d65b397cfee...)
+     - whole run of the clone
+     - 45,715
+     - 49,800
+     - 45,274
+     - 154 of 432 (35.6%) in the three seeds
+   * - speed grade (27c931dbbf3e...)
+     - whole run of the clone
+     - 46,337
+     - 49,474
+     - 47,676
+     - 152 of 432 (35.2%) in the three seeds; 167 (38.7%) with the metal revision's default draw
+   * - metal revision (af59108c6fba...)
+     - 48,819
+     -
+     -
+     -
+     - 87, and the 24 windows of the change by ``make drc-metal``: no new marker
+
+The folders of the clone's whole runs are not on this machine, so their default draws are not counted in
+the coverage of the second revision, the derivative and the speed grade. The default draw is not quite the
+same on two layouts of one die: the first and metal revisions' share 84 of their 87 windows. Not run on the
+new layouts: seeds 5 to 8, and the deck on the whole die.
