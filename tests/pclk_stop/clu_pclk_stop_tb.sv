@@ -19,23 +19,28 @@ real delay_step_ns = 0.37;
 int  widths = 3;          // reset lengths of 1 to this many clk edges
 int  setup_edges = 2;     // setup phase sampled at pclk edge 1 to this after the restart
 int  stop_first = 0;      // stops swept, all by default
-int  stop_last = 2;
+int  stop_last = 3;
 
 // STOPS
 // pclk stops before the reset, either right after the edge that ends the last access, while the bridge's
 // acknowledge synchronizer still holds the high level, or after two idle edges, once both synchronizers
 // have settled. The third stop comes after a reset that pclk ran through, while the bridge's copy of the
-// ready level is still low.
+// ready level is still low. The fourth comes right after the first pclk edge at which the core's ready
+// level to the bridge is low: the synchronizer's first flop holds the low across the stop and its second
+// still holds the high from before the reset.
 localparam int  STOP_AT_END   = 0;
 localparam int  STOP_IDLE     = 1;
 localparam int  STOP_LATE     = 2;
+localparam int  STOP_READY    = 3;
 localparam real LATE_STOP_NS  = 25.0;     // from edge L to the stop
 localparam real LATE_START_NS = 45.0;     // earliest restart after such a stop
+localparam real READY_START_NS = 30.0;    // earliest restart after a stop at the ready level's fall
 
 function automatic string stop_name(input int stop);
     case (stop)
         STOP_AT_END: return "stop at the end of the last access";
         STOP_IDLE: return "stop after two idle edges";
+        STOP_READY: return "stop at the first edge after the ready level falls";
         default: return $sformatf("stop %0.0f ns after L", LATE_STOP_NS);
     endcase
 endfunction
@@ -250,7 +255,7 @@ task automatic run_trial(input int width, input int stop, input real delay_ns, i
                            width, stop_name(stop), delay_ns, edge_index);
 
     // stop pclk between accesses
-    if (stop != STOP_LATE) begin
+    if (stop == STOP_AT_END || stop == STOP_IDLE) begin
         if (stop == STOP_IDLE)
             repeat (2) @(negedge pclk);
         pclk_hold = 1'b1;
@@ -260,9 +265,21 @@ task automatic run_trial(input int width, input int stop, input real delay_ns, i
     // core reset of width edges of clk
     @(negedge clk);
     rst_n = 1'b0;
-    repeat (width) @(negedge clk);
-    rst_n = 1'b1;
-    reset_last_time = clk_edge_time;
+    fork
+        begin
+            repeat (width) @(negedge clk);
+            rst_n = 1'b1;
+            reset_last_time = clk_edge_time;
+        end
+        if (stop == STOP_READY) begin
+            // the core's ready level to the bridge, read inside the design
+            wait (dut.bus_ready === 1'b0);
+            @(posedge pclk);
+            pclk_hold = 1'b1;
+        end
+    join
+    if (stop == STOP_READY)
+        wait (pclk_stopped);
 
     if (stop == STOP_LATE) begin
         while ($realtime < reset_last_time + LATE_STOP_NS)
@@ -308,11 +325,11 @@ endtask
 
 // SWEEP RESULTS
 // for each reset length, stop and setup edge: the first and last restart delays at which the write was refused
-real refused_first[4][3][4];
-real refused_last[4][3][4];
-int  trial_count[4][3][4];
-int  refused_count[4][3][4];
-int  failed_count[4][3][4];
+real refused_first[4][4][4];
+real refused_last[4][4][4];
+int  trial_count[4][4][4];
+int  refused_count[4][4][4];
+int  failed_count[4][4][4];
 
 // MAIN
 initial begin
@@ -335,7 +352,7 @@ initial begin
     monitor_on = 1'b1;
     while ($realtime < power_on_last_time + RESET_SERVE_NS)
         @(negedge pclk);
-    if (widths < 1 || widths > 3 || setup_edges < 1 || setup_edges > 3 || stop_first < 0 || stop_last > 2
+    if (widths < 1 || widths > 3 || setup_edges < 1 || setup_edges > 3 || stop_first < 0 || stop_last > 3
             || delay_step_ns <= 0.0 || delay_first_ns > delay_last_ns) begin
         fail("sweep settings out of range");
         $display("FAIL");
@@ -362,6 +379,8 @@ initial begin
                     int  failed_before;
                     delay_ns = delay_first_ns + step * delay_step_ns;
                     if (stop == STOP_LATE && delay_ns < LATE_START_NS)
+                        continue;
+                    if (stop == STOP_READY && delay_ns < READY_START_NS)
                         continue;
                     failed_before = failed_trials;
                     trial_count[width][stop][edge_index]++;

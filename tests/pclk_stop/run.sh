@@ -4,7 +4,8 @@
 #   TABLE_ADDR set up at the first or second edge, on the RTL in DIR (rtl by default) with the core clock
 #   period NS (1.176 by default)
 #   plusargs narrow or widen the sweep: +delay_first_ns, +delay_last_ns, +delay_step_ns, +widths (1 to 3),
-#   +setup_edges (1 to 3), +stop (0 at the end of the last access, 1 after two idle edges, 2 after the reset)
+#   +setup_edges (1 to 3), +stop (0 at the end of the last access, 1 after two idle edges, 2 after the reset,
+#   3 at the first edge after the core's ready level to the bridge falls)
 #   PCLK_STOP_SIM: the simulator command (from $(SIM) in the make fragment), which compiles and runs at once
 set -u
 
