@@ -74,13 +74,17 @@ module clu_apb_bridge (
     wire access_start;
     wire access_refuse;
 
-    // A new access is refused only on a copy of the ready level sampled after
-    // it came, two edges on. The copy may be from before a pclk stop, and a
-    // core that has left its reset since then serves the access.
+    // An access is refused only on a copy of the ready level that the
+    // synchronizer took at or after the edge that sampled its setup phase,
+    // two edges on, whether its request is up or not. The copy before that
+    // may be from before a pclk stop, and a core that has left its reset
+    // since then serves the access. The count starts again at the setup of
+    // an access that follows one dropped without pready.
     reg [1:0] waited;
+    wire      access_drop;
 
     always @(posedge pclk) begin
-        if (!presetn || !access_new || bus_req) begin
+        if (!presetn || !access_new || access_drop) begin
             waited <= 2'd0;
         end else if (waited != 2'd2) begin
             waited <= waited + 2'd1;
@@ -88,6 +92,7 @@ module clu_apb_bridge (
     end
 
     assign access_new = psel && !(penable && pready);
+    assign access_drop = bus_req && !(psel && penable);
     assign access_start = !bus_req && access_new && settled && ready_seen && !ack_seen;
     assign access_refuse = !bus_req && access_new && settled && !ready_seen && (waited == 2'd2);
 
@@ -107,8 +112,10 @@ module clu_apb_bridge (
     // The acknowledge ranks above a low ready level: the core holds it through
     // its reset until the request falls, and drops the ready level only two
     // cycles after it, so an access that the core has done always ends
-    // normally. Without it, a low ready level means that the core was reset
-    // and did not take the access.
+    // normally. Without it, a low ready level in a copy taken at or after the
+    // setup edge means that the core was reset and did not take the access;
+    // an older copy is not judged, since the core may have served the access
+    // after a pclk stop that kept it.
     always @(posedge pclk) begin
         if (!presetn) begin
             bus_req <= 1'b0;
@@ -120,14 +127,14 @@ module clu_apb_bridge (
             pslverr <= 1'b0;
 
             if (bus_req) begin
-                if (!(psel && penable)) begin
+                if (access_drop) begin
                     bus_req <= 1'b0;
                 end else if (ack_seen) begin
                     bus_req <= 1'b0;
                     pready <= 1'b1;
                     pslverr <= bus_error;
                     prdata <= bus_rdata;
-                end else if (!ready_seen) begin
+                end else if (!ready_seen && waited == 2'd2) begin
                     bus_req <= 1'b0;
                     pready <= 1'b1;
                     pslverr <= 1'b1;

@@ -80,3 +80,47 @@ levels (the speed grade and the metal revision at 1.000 ns):
 The pclk stop test covers the RTL only, writes to one register, resets of one to three edges and setup at
 the first two edges. Reads, table commands and APB resets during the hazard, and the netlists, are not
 covered by it. Its port monitor and time-out were never triggered.
+
+A stop at the ready level's fall (release 1.5)
+----------------------------------------------
+
+The fix above left one case. With ``pclk`` running through a core reset and stopped right after the first
+edge at which the bridge's synchronizer samples the ready level low, the synchronizer's first flop holds
+the low across the stop and its second still holds the high from before the reset. At the first edge
+after the restart the bridge started the access on the high and raised its request; at the next edge it
+read the first flop's stale low and ended the transfer with ``pslverr``, while the core, out of its reset
+for long enough, had taken the request and carried the write out. The count of edges that made the bridge
+refuse a new access only on a sample taken during it was cleared while the request was up, so it did not
+cover this path.
+
+``tests/pclk_stop`` gained that stop (the fourth, ``+stop=3``): the core reset runs with ``pclk`` running,
+``pclk`` stops right after the first rising edge at which the core's ready level to the bridge is low,
+and starts again 30 to 120 ns after edge L in 0.37 ns steps, with the write set up at the first or second
+edge, 1,458 trials more. The bridge now refuses an access, whether its request is up or not, only on a
+copy of the level taken at or after the edge that sampled its setup phase; the count starts again at the
+setup of an access that follows one dropped without ``pready``.
+
+Runs of the simulator on 2026-12-22:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Run
+     - RTL of release 1.4 (0de0210)
+     - RTL with the bridge's fix
+   * - ``make test-pclk-stop``
+     - 354 of 5,928 trials fail, all at the new stop with setup at the first edge: every such write is
+       refused (729 of 729), and from a restart 76.6 ns after L on the register holds the written value
+     - 5,928 trials, 2,265 refused, 3,663 served, none failed
+   * - ``make test-pclk-stop-fast`` (1.000 ns)
+     - 447 of 5,928 fail (the speed grade's RTL with the bridge of release 1.4)
+     - 5,928 trials, 1,542 refused, 4,386 served, none failed
+   * - sign-off bench (first revision, ``--only design,bench``)
+     - passes
+     - passes
+
+At the new stop a write set up at the first edge is now refused only up to a restart 76.2 ns after edge
+L, and served from there on. The test still covers the RTL only, writes to one register and sets up at
+the first two edges; reads, table commands, APB resets during the hazard and the netlists are not covered
+by it.
