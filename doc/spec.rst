@@ -1129,4 +1129,13 @@ Changes after freeze:
        (interface, sections Resets and Record stream). With ``pclk`` stopped over a core reset, an access
        at the first edges after it could be refused although carried out, or refused 100 ns and more after
        the reset (``make test-pclk-stop``). In every revision, since each is built on this RTL.
+   * - 76e55a7 (2026-12-22), ``clu_apb_bridge``
+     - The bridge ends an access with ``pslverr`` on a low ready level only once its synchronizer has taken
+       the level at or after the edge that sampled the access's setup phase, whether its request is up or
+       not; the count of those edges starts again at the setup of an access that follows one dropped
+       without ``pready``.
+     - Failing test, ``make test-pclk-stop``: with ``pclk`` stopped right after the first edge that samples
+       the ready level low, a write set up at the first edge after the restart ended with ``pslverr``
+       although the core had carried it out, and was refused 100 ns and more after the reset (interface,
+       sections Ports, Resets and Handshake). In every revision, since each is built on this RTL.
 
