@@ -15,7 +15,7 @@ proc check_overflow {report} {
 foreach {layers adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
-file delete $reports/congestion.rpt $reports/congestion_repaired.rpt
+file delete $reports/congestion.rpt $reports/congestion_repaired.rpt $reports/congestion_incremental.rpt
 global_route -guide_file $build_dir/route.guide -congestion_report_file $reports/congestion.rpt -verbose
 check_overflow $reports/congestion.rpt
 estimate_parasitics -global_routing
@@ -30,6 +30,18 @@ repair_hold -global_routing
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+# The incremental router reroutes only the nets around an overflow, in a few passes. Where an edge still
+# overflows, every net is routed globally again with the same adjustments, which left no overflow before the
+# repair; what overflows then stops the stage. A layout without overflow here is not routed again.
+if {[file exists $reports/congestion_repaired.rpt] && [file size $reports/congestion_repaired.rpt] > 0} {
+    file rename -force $reports/congestion_repaired.rpt $reports/congestion_incremental.rpt
+    # the earlier route's markers would otherwise stand in the new report
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$markers ne "NULL" && $markers ne ""} {
+        odb::dbMarkerCategory_destroy $markers
+    }
+    global_route -guide_file $build_dir/route.guide -congestion_report_file $reports/congestion_repaired.rpt -verbose
+}
 check_overflow $reports/congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_stage grt_repaired
