@@ -454,8 +454,9 @@ bench-sim:
 # The whole sign-off run on each level's final layout, then the project's own checks of what it does not
 # measure. Every step runs, and a lane fails at the end if any of its steps failed. SIGNOFF_FLAGS passes
 # --record or --release to every run. SIGNOFF_LANES lanes run side by side, taken in the order of the list,
-# each sign-off run with its own thread count. Each run's peak resident memory is written beside its folder
-# (build/signoff/NAME.peak), from which the lanes are planned.
+# each sign-off run with its own thread count, and a failed lane keeps no other lane from starting. Each
+# run's peak resident memory is written beside its folder (build/signoff/NAME.peak), from which the lanes
+# are planned.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_LANES ?= 1
 SIGNOFF_FIRST_THREADS ?= $(SIGNOFF_THREADS)
@@ -478,7 +479,7 @@ SIGNOFF_FLAGS ?= $(SIGNOFF_RECORD)
 signoff: gds layout_picture eco_synth eco_gds eco_picture lp_gds lp_picture fast_gds fast_picture \
     fast_spares_picture metal_synth metal_gds metal_picture views
 	status=0; \
-	$(MAKE) -j $(SIGNOFF_LANES) $(SIGNOFF_ORDER) || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_LANES) $(SIGNOFF_ORDER) || status=1; \
 	$(MAKE) check-views || status=1; \
 	exit $$status
 
