@@ -278,8 +278,9 @@ at a time and accesses are carried out in bus order.
   the level rose may have been started on the bridge's copy from before the reset (``pclk`` stopped during
   it), so the core does not take it and drops the level again until the request falls. While the bridge's
   synchronized copy is 0 and the acknowledge is not up, it ends a waiting access with ``pslverr`` = 1 and
-  drops its request. A new access is refused so only two edges after its setup phase was sampled, on a
-  copy taken during it, since the copy may be from before a ``pclk`` stop. Until two
+  drops its request. It judges an access so only from two edges after its setup phase was sampled, on a
+  copy taken at or after that edge, whether its request is already up or not, since the copy before it
+  may be from before a ``pclk`` stop. Until two
   edges after an APB reset the synchronized copies hold no real sample, and the bridge makes an access wait
   rather than refuse it.
 * The acknowledge ranks above the ready level. The core holds it through a core reset until it has seen

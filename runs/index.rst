@@ -460,3 +460,30 @@ the diagnosis and the fix.
      - 7,584
      - 54,301 and 554 spares
      - ``metal.rst``, ``release.rst``
+   * - 2026-12-22 21:29 release 1.5: five layouts on the bridge's fix in the working tree
+     - 498a8f6 and the bridge's fix
+     - 6
+     - first revision's route stage stopped on one gcell edge one track over after hold repair; the others
+       routed
+     - 
+     - 
+     - 
+     - 1
+     - 
+     - 
+     - 
+     - ``release.rst``
+   * - 2026-12-22 21:44 release 1.5: first revision routed with the whole global route after an overflow,
+       five whole sign-off runs with ``--record`` and own checks in lanes
+     - e45ce05, cff9033
+     - 6
+     - all five SIGNOFF PASS; own checks pass but the derivative's targets (utilization 52.12%, at most
+       52.1%) and the metal revision's equivalence job (no answer)
+     - +77.8 (first), +55.8 (speed grade, metal)
+     - 0
+     - +8.3 (derivative)
+     - 0
+     - 0
+     - 7,611 (first), 7,671 (derivative)
+     - 55,372 (first), 54,271 and 554 spares (speed grade)
+     - ``release.rst``
