@@ -32,7 +32,7 @@ Outline and pins
    * - core
      - 228.852 by 176.04 um, 1.08 um inside the die on every side
    * - utilization
-     - 51.99% in the first revision and 52.02% in the second (release 1.4 runs)
+     - 51.98% in the first revision and 52.01% in the second (release 1.5 runs)
    * - macros
      - eight ``fakeram7_64x256`` in two rows along the north and south edges of the west 170 um, and two
        ``fakeram7_128x64`` east of them (see SRAM views and layout)
@@ -154,12 +154,12 @@ the power of the workload's region traffic:
      - Run
    * - first
      - 13.7 mV (1.95%) on VDD, 15.7 mV (2.24%) on VSS, worst at ``u_energy_store.g_memory[0]``
-     - 59.97 mW
-     - release 1.4 run
+     - 59.90 mW
+     - release 1.5 run
    * - second
      - 1.95% on VDD, 2.24% on VSS, at the same place
-     - 59.81 mW
-     - release 1.4 run
+     - 59.74 mW
+     - release 1.5 run
 
 The drop in the chip's grid, from its supply to the block's M8 straps, adds to the block's own. The chip's
 grid may therefore take at most 0.76% of the supply (5.3 mV) on VSS and 1.05% (7.3 mV) on VDD, at every
@@ -184,29 +184,28 @@ Clocking). The second revision keeps that tree and hangs its 15 new registers on
      - Second revision
    * - insertion at SS, latest sink (ps)
      - at most 350
-     - 226
-     - 226
+     - 223
+     - 224
    * - insertion at FF, latest sink (ps)
      - at most 350
-     - 149
-     - 149
+     - 146
+     - 146
    * - skew over the ``clk`` sinks at SS and FF (ps)
      - at most 80
-     - 18 and 17 over 7,238 sinks
-     - 18 and 17 over 7,253 sinks
-   * - mean latency and skew at SS, sign-off (ps)
+     - 16 and 16 over 7,238 sinks
+     - 16 and 16 over 7,253 sinks
+   * - mean latency at SS, sign-off (ps)
      -
-     - 205 and 18
-     - 206 and 18
-   * - port registers against the mean arrival (ps)
+     - 204.5
+     - 204.7
+   * - port registers against the mean arrival at SS (ps)
      -
-     - within 9
-     - within 9
+     - within 7
+     - within 7
 
-The insertion and skew rows are the targets check of release 1.4, which takes the latest arrival of the
-rising edge at each sink with the constraints' derates. The sign-off rows are from release 1.4's runs (the
-second revision's from a run of the clocks check alone on its release layout), and the mean latency at FF
-is 135 ps in both revisions. All of these hold with ``clk`` driven as the
+The insertion and skew rows are the targets checks of release 1.5, which take the latest arrival of the
+rising edge at each sink with the constraints' derates. The sign-off rows are from release 1.5's whole
+runs, and the mean latency at FF is 134 ps in both revisions. All of these hold with ``clk`` driven as the
 constraints drive every input, by a ``BUFx4_ASAP7_75t_R``, and a slower edge at the pin adds to them.
 
 The port budgets count from the mean clock arrival at the block's registers (interface document, section
@@ -217,8 +216,8 @@ and one later than the merger's shortens the setup budget of the record stream. 
 does the reverse. The router and the merger were matched to the specification's 350 ps cap.
 
 ``pclk`` enters on the south edge at x = 194.796 um and has a tree of its own. It is asynchronous to
-``clk`` in both modes, so the top does not balance the two. Its insertion is 108 ps at SS and 68 ps at FF,
-with 6 ps of skew at SS and 5 ps at FF over its 88 sinks, in both revisions (targets check of release 1.4). The APB budgets count from
+``clk`` in both modes, so the top does not balance the two. Its insertion is 121 ps at SS and 75 ps at FF,
+with 10 ps of skew at SS and 6 ps at FF over its 88 sinks, in both revisions (targets checks of release 1.5). The APB budgets count from
 the mean ``pclk`` arrival at the bridge's registers, in the same way.
 
 
@@ -313,16 +312,17 @@ Software tells the revisions apart by the ID register at 0x000. Bits 15 to 8 hol
      - 107
    * - iteration field, clock to output at SS and FF
      -
-     - 317.2 ps and 193.7 ps
+     - 317.2 ps and 193.7 ps (views of release 1.4; not read from release 1.5's)
    * - placed cells
-     - 54,987
-     - 55,090
+     - 55,372
+     - 55,476
    * - setup at SS and hold at FF, worst slack
-     - +79.0 ps and +6.7 ps
-     - +79.0 ps and +6.7 ps
+     - +77.8 ps and +8.5 ps
+     - +77.9 ps and +8.5 ps
 
-Model figures are from the views of release 1.4 (the latest of the five rising and falling clock-to-output
-arcs, at the views check's reference slew and load), and the others from the release 1.4 runs. Everything else at the ports is the same: the 317 ports, their pins, layers, positions and order,
+The iteration field's figure is from the views of release 1.4 (the latest of the five rising and falling
+clock-to-output arcs, at the views check's reference slew and load), and the others from the release 1.5
+runs. Everything else at the ports is the same: the 317 ports, their pins, layers, positions and order,
 the outline, the supply pins and the port budgets. The merger must accept an iteration field of 0 from the
 first revision. Bits 127 to 105 of a record are 0 in both.
 
@@ -354,31 +354,31 @@ derivative's own views and netlist.
      - Second revision
      - Derivative
    * - insertion at SS and FF, latest sink (ps)
-     - 226 and 149
-     - 261 and 172
+     - 224 and 146
+     - 259 and 168
    * - skew over the ``clk`` sinks at SS and FF (ps)
-     - 18 and 17
-     - 51 and 33
+     - 16 and 16
+     - 27 and 25
    * - ``pclk`` insertion at SS and FF, skew at SS and FF (ps)
-     - 108 and 68, 6 and 5
-     - 118 and 74, 2 and 3
+     - 121 and 75, 10 and 6
+     - 120 and 75, 2 and 3
    * - placed cells, utilization
-     - 55,090, 52.02%
-     - 55,526, 52.08%
+     - 55,476, 52.01%
+     - 55,597, 52.12% (over the bound of 52.1% that it is held to)
    * - scan chains
      - 88 to 487 flops
      - 88 to 483 flops
    * - setup at SS and hold at FF, worst slack (ps)
-     - +79.0 and +6.7
-     - +77.1 and +6.9
+     - +77.9 and +8.5
+     - +73.2 and +8.3
    * - power on the workload's region traffic (TT)
-     - 59.81 mW
-     - 38.41 mW
+     - 59.74 mW
+     - 38.43 mW
    * - static drop in the block, VDD and VSS
      - 1.95% and 2.24%
-     - 1.47% and 1.69%
+     - 1.47% and 1.68%
 
-The clock figures are the targets checks of release 1.4, the others its sign-off runs. The later clock
+The clock figures are the targets checks of release 1.5, the others its sign-off runs. The later clock
 leaves the port budgets as they are, since they count from the mean arrival at the block's registers, but
 the top must balance its clock to that arrival, as for the other revisions. The chip's grid may take the
 difference between the block's own drop and 3% of the supply, which is larger for the derivative.
@@ -420,35 +420,34 @@ It runs ``clk`` at 1.000 ns in functional mode (specification, section 1 GHz spe
      - 1.176 ns
      - 1.000 ns
    * - mean clock arrival at the registers at SS, which the port budgets count from
-     - 229 ps
-     - 231 ps
+     - 234 ps
+     - 246 ps
    * - insertion at SS and FF, latest sink (ps)
-     - 261 and 172
-     - 260 and 171
+     - 259 and 168
+     - 276 and 180
    * - skew over the ``clk`` sinks at SS and FF (ps)
-     - 51 and 33
-     - 29 and 29
+     - 27 and 25
+     - 32 and 29
    * - ``pclk`` insertion at SS and FF, skew at SS and FF (ps)
-     - 118 and 74, 2 and 3
-     - 107 and 67, 3 and 4
+     - 120 and 75, 2 and 3
+     - 108 and 69, 5 and 4
    * - placed cells, utilization
-     - 55,526, 52.08%
-     - 54,301 and 554 spares, 51.91%
+     - 55,597, 52.12%
+     - 54,271 and 554 spares, 51.88%
    * - scan chains
      - 88 to 483 flops
      - 89 to 484 flops
    * - setup at SS and hold at FF, worst slack (ps)
-     - +77.1 and +6.9
-     - +58.2 and +8.7
+     - +73.2 and +8.3
+     - +55.8 and +8.5
    * - power on the workload's region traffic (TT)
-     - 38.41 mW
-     - 40.43 mW at 1 GHz
+     - 38.43 mW
+     - 40.39 mW at 1 GHz
    * - static drop in the block, VDD and VSS
-     - 1.47% and 1.69%
+     - 1.47% and 1.68%
      - 1.55% and 1.77%
 
-Both columns are the targets checks and whole sign-off runs of release 1.4 (``runs/release.rst``); the
-derivative's mean arrival is from a run of the clocks check alone on its release layout. The chip's grid may take the difference between the block's own drop and 3% of
+Both columns are the targets checks and whole sign-off runs of release 1.5 (``runs/release.rst``). The chip's grid may take the difference between the block's own drop and 3% of
 the supply, 1.23% (8.6 mV) on VSS for the speed grade. Its views are written at 1.000 ns; a top that runs
 the part slower can take them as they are, since every path then has more room.
 
@@ -488,22 +487,22 @@ chip top:
      - 0x434C_0206
      - 0x434C_0306
    * - insertion and skew at SS and FF (ps)
-     - 260 and 171, 29 and 29
-     - 260 and 171, 29 and 29
+     - 276 and 180, 32 and 29
+     - 276 and 180, 32 and 29
    * - placed cells, utilization
-     - 54,301 and 554 spares, 51.91%
-     - the same cells, 51.91%
+     - 54,271 and 554 spares, 51.88%
+     - the same cells, 51.88%
    * - scan chains
      - 89 to 484 flops
      - 89 to 484 flops
    * - setup at SS and hold at FF, worst slack (ps)
-     - +58.2 and +8.7
-     - +58.2 and +8.7
+     - +55.8 and +8.5
+     - +55.8 and +8.5
    * - power on the workload's region traffic (TT), static drop
-     - 40.43 mW, 1.55% and 1.77%
-     - 40.43 mW, 1.55% and 1.77%
+     - 40.39 mW, 1.55% and 1.77%
+     - 40.39 mW, 1.55% and 1.77%
 
-The figures are the targets checks and whole sign-off runs of release 1.4 (``runs/release.rst``). The
+The figures are the targets checks and whole sign-off runs of release 1.5 (``runs/release.rst``). The
 metal revision's views in ``build/metal/views`` passed the views check with the other four layouts.
 
 Using the pool for a later change
@@ -690,8 +689,9 @@ The top must apply the following with the models:
 
 * Resets. The reset pins carry no arc. The block bounds ``rst_n`` and ``presetn`` to 1,176 ps from the pin
   to the first stage of their synchronizers, with hold waived, and the hand-off constraints hold that bound
-  as a port delay. At the instance pin the top has 1,093.2 ps at SS and 1,135.3 ps at FF for ``rst_n``, and
-  1,114.1 and 1,144.5 ps for ``presetn``, with no hold check.
+  as a port delay. At the instance pin the top had 1,093.2 ps at SS and 1,135.3 ps at FF for ``rst_n``, and
+  1,114.1 and 1,144.5 ps for ``presetn``, with no hold check, in the views of release 1.4; these were not
+  read again from release 1.5's.
 * Crossings. The four bounds between ``clk`` and ``pclk`` lie inside the block, and no model arc crosses
   between the clocks, so a top that uses the models needs nothing for them. A top that times the netlist
   flat sources ``clu_MODE_inner.sdc`` under ``current_instance`` of the block, with its clocks named
@@ -702,28 +702,32 @@ The top must apply the following with the models:
   instance, where it derates checks elsewhere).
 * Port budgets. The hand-off constraints count the budgets from a virtual twin of each clock
   (``clk_at_registers``, ``pclk_at_registers``), whose early and late latency is the clock's arrival at the
-  block's registers at that corner: 188.3 to 220.1 ps at SS and 122.8 to 141.9 ps at FF for ``clk`` in the
-  first revision. They hold at a top with any netlist, since they name no inner pin. Timed with them, no
-  port has more slack than in sign-off, and outputs come out up to 18.9 ps lower in the first and second
-  revisions (27.7 ps in the speed grade and the metal revision), because a virtual clock shares no clock
-  path with the launching registers.
+  block's registers at that corner (188.3 to 220.1 ps at SS and 122.8 to 141.9 ps at FF for ``clk`` in the
+  first revision of release 1.4; the constraints of each release's views carry their own). They hold at a
+  top with any netlist, since they name no inner pin. Timed with them, no port has more slack than in
+  sign-off, and ports come out up to 31.6 ps lower in the first revision, 22.9 ps in the second, 20.7 ps
+  in the derivative and 35.0 ps in the speed grade and the metal revision (``make check-views`` on release
+  1.5's layouts), because a virtual clock shares no clock path with the launching registers.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (views of release 1.4, first and second revision, both modes)
+   * - Figure (views of release 1.5, ``make check-views``, first revision, functional mode)
      - SS
      - FF
-   * - record clock to output, worst (``rec_data[95]`` at SS, ``rec_data[102]`` at FF)
-     - 464.2 ps
-     - 269.2 ps
-   * - cell data setup, worst (``cell_data[47]``)
-     - -11.8 ps
-     - -38.2 ps
+   * - record clock to output, worst (``rec_data[96]`` at SS, ``rec_data[92]`` at FF)
+     - 474.2 ps (second revision 474.5 ps)
+     - 270.5 ps (270.7 ps)
+   * - cell data setup plus clock insertion, worst (``cell_data[62]``)
+     - 206.9 ps (207.0 ps)
+     - 114.3 ps (114.3 ps)
+   * - clock insertion of ``clk``
+     - 210.8 ps (211.1 ps)
+     - 148.7 ps (148.9 ps)
    * - minimum period of ``clk``
-     - 1,104.4 ps
-     - 626.3 ps
+     - 1,105.7 ps (1,105.7 ps)
+     - 625.7 ps (625.7 ps)
 
 ``make check-views`` compares the pins of the models, the abstract and the netlist, the fast corner against
 the slow one, the modes, the derates, the exceptions and the hand-off constraints. The record of the views
