@@ -333,3 +333,63 @@ The folders of the clone's whole runs are not on this machine, so their default 
 the coverage of the second revision, the derivative and the speed grade. The default draw is not quite the
 same on two layouts of one die: the first and metal revisions' share 84 of their 87 windows. Not run on the
 new layouts: seeds 5 to 8, and the deck on the whole die.
+
+Release 1.5
+-----------
+
+The five layouts of release 1.5 were laid out anew (``runs/release.rst``). Each had the sign-off's default
+draw of 87 windows in its whole run, with no violation. Seeds 2 to 4 then ran on the final GDS of the first
+revision, the second, the derivative and the speed grade in the working tree from 22:33 on 2026-12-22 to
+01:01 on 2026-12-23, up to three runs at a time at 3 threads each, beside the whole runs:
+
+::
+
+    signoff run signoff/NAME.toml --only drc --seed N -j 3 --out build/signoff/drc_NAME_seedN
+
+All twelve gave PASS with no violation outside the rules that stock blocks break. Markers of those rules (not
+judged), and windows by ``scripts/drc_windows.py`` over the whole run and the three seeds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout (final DEF)
+     - Default draw
+     - Seed 2
+     - Seed 3
+     - Seed 4
+     - Windows checked
+   * - first revision (fc64094a6319...)
+     - 47,079
+     - 45,224
+     - 47,538
+     - 44,976
+     - 175 of 432 (40.5%)
+   * - second revision (bb749db9cd12...)
+     - 47,238
+     - 45,409
+     - 47,782
+     - 44,782
+     - 175 of 432 (40.5%)
+   * - derivative (3fdb88b3947e...)
+     - 47,911
+     - 45,244
+     - 49,450
+     - 46,094
+     - 171 of 432 (39.6%)
+   * - speed grade (65a5116a272c...)
+     - 47,653
+     - 46,109
+     - 49,135
+     - 48,756
+     - 166 of 432 (38.4%); the metal revision's default draw adds none
+   * - metal revision (12aec40a30f9...)
+     - 47,653
+     -
+     -
+     -
+     - 87, and the 39 windows of the change by ``make drc-metal``: no new marker
+
+The metal change now lies in 39 windows (24 on release 1.4's layout), on M2, V1, V2 and M3 only; sign-off's
+draw still cannot be pointed at them (tool: the draw comes from a seed; the command's help was read again at
+release 1.5 and gives no setting for it). Not run on the new layouts: seeds 5 to 8, and the deck on the
+whole die.
