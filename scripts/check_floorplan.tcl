@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
 item utilization {
     lassign [utilization $block] percent core_area
     judge [expr {$percent <= $target(placed_utilization_pct)}] utilization \
-        [format "%.1f%% of %.0f um2 (at most %.1f%%)" $percent $core_area $target(placed_utilization_pct)]
+        [format "%.2f%% of %.0f um2 (at most %.1f%%)" $percent $core_area $target(placed_utilization_pct)]
 }
 
 # OUTLINE
