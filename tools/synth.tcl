@@ -107,8 +107,10 @@ if {[llength $gates]} {
 read_sdc -read_dir /opt/signoff $sdc
 
 # BUILD
+# High effort spends the slack that the clock leaves on area. Unknowns stay as at medium effort, where high
+# would switch to proved.
 file mkdir $out_dir
-synthesize -stages $out_dir/stages
+synthesize -effort high -unknowns keep -stages $out_dir/stages
 write_netlist $out_dir/$top.v
 
 # REPORTS
