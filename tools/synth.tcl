@@ -1,5 +1,5 @@
-# Usage: gatesyn tools/synth.tcl DESIGN_JSON OUT_DIR THREADS SDC
-lassign $argv design_json out_dir threads sdc
+# Usage: gatesyn tools/synth.tcl DESIGN_JSON OUT_DIR THREADS SDC EFFORT
+lassign $argv design_json out_dir threads sdc effort
 
 # DESIGN DESCRIPTION
 # The interpreter has no JSON package, so the few keys needed are read with a small parser.
@@ -108,9 +108,13 @@ read_sdc -read_dir /opt/signoff $sdc
 
 # BUILD
 # High effort spends the slack that the clock leaves on area. Unknowns stay as at medium effort, where high
-# would switch to proved.
+# would switch to proved. Medium is the command that the speed grade's layout was built with.
 file mkdir $out_dir
-synthesize -effort high -unknowns keep -stages $out_dir/stages
+if {$effort eq "medium"} {
+    synthesize -stages $out_dir/stages
+} else {
+    synthesize -effort $effort -unknowns keep -stages $out_dir/stages
+}
 write_netlist $out_dir/$top.v
 
 # REPORTS

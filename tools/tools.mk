@@ -10,9 +10,12 @@ THREADS ?= 8
 TOOL_VERSIONS := $(shell for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do $$tool --version 2>&1 | head -1; done)
 
 # SYNTHESIS
-# Words after the script: design description, output folder, threads, constraints.
+# Words after the script: design description, output folder, threads, constraints, effort. The speed grade
+# and the metal revision, an edit of the speed grade's routed database, stay at medium effort, so that the
+# metal edit keeps the base layers and spare places that it was routed on.
 SYNTH_SCRIPT := tools/synth.tcl
-synth_run = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(THREADS) $(3)
+SYNTH_MEDIUM = $(FAST_DESIGN_JSON) $(METAL_DESIGN_JSON)
+synth_run = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(THREADS) $(3) $(if $(filter $(SYNTH_MEDIUM),$(1)),medium,high)
 
 # PLACE AND ROUTE
 # One Tcl stage a call, from the project's root; the log goes to the second word.
