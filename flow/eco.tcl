@@ -342,14 +342,61 @@ set narrower [add_cell AND[expr {$width - 1}]x1_ASAP7_75t_L eco_[incr eco_count]
 $narrower setLocation {*}$location
 $narrower setPlacementStatus PLACED
 
-set iterm [driver [pin_net [register u_regs.bus_rdata\[9\]] D]]
+# Bit 9 can take its read data on another pin of the register's input gate than bit 8, so its AND is the one
+# at bit 8's depth that reads the select registers, directly or through one gate.
+proc select_register {iterm} {
+    return [expr {$iterm ne "" && [regexp {^u_regs\.g_select\[\d+\]\.g_mapped\.hit\$} [plain_name [$iterm getInst]]]}]
+}
+
+proc reads_select {inst} {
+    foreach input [$inst getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+            continue
+        }
+        set source [driver [$input getNet]]
+        if {$source eq ""} {
+            continue
+        }
+        if {[select_register $source]} {
+            return 1
+        }
+        if {![[[$source getInst] getMaster] isSequential]} {
+            foreach term [[$source getInst] getITerms] {
+                if {[$term isInputSignal] && [$term getNet] ne "NULL" && [select_register [driver [$term getNet]]]} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+set level [list [driver [pin_net [register u_regs.bus_rdata\[9\]] D]]]
 foreach pin $path {
-    set iterm [driver [pin_net [$iterm getInst] $pin]]
+    set next {}
+    foreach iterm $level {
+        foreach input [[$iterm getInst] getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                set source [driver [$input getNet]]
+                if {$source ne "" && ![[[$source getInst] getMaster] isSequential]} {
+                    lappend next $source
+                }
+            }
+        }
+    }
+    set level [lsort -unique $next]
 }
-set and_9 [$iterm getInst]
-if {![string match AND* [[$and_9 getMaster] getName]]} {
-    error "bit 9 of the read data has [[$and_9 getMaster] getName] where bit 8 had an AND"
+set candidates {}
+foreach iterm $level {
+    set inst [$iterm getInst]
+    if {[string match AND* [[$inst getMaster] getName]] && [reads_select $inst]} {
+        lappend candidates $inst
+    }
 }
+if {[llength $candidates] != 1} {
+    error "bit 9 of the read data has [llength $candidates] ANDs of select terms at bit 8's depth"
+}
+set and_9 [lindex $candidates 0]
 set out_9 [output_net $and_9]
 set loads {}
 foreach load [$out_9 getITerms] {

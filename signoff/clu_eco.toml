@@ -131,7 +131,7 @@ reason = "held by the core while the acknowledge is up; taken only once the sync
 [frozen]
 start = "build/clu/final/clu.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["clu_3860", "clu_3861", "clu_3862", "clu_3863", "clu_3864", "_065101_",
+except = ["clu_3728", "clu_3729", "clu_3730", "clu_3731", "clu_3732", "_066960_",
           "u_sequencer.quiet_iteration[0]$_DFFE_PP_", "u_sequencer.quiet_iteration[1]$_DFFE_PP_", "u_sequencer.quiet_iteration[2]$_DFFE_PP_",
           "u_sequencer.quiet_iteration[3]$_DFFE_PP_", "u_sequencer.quiet_iteration[4]$_DFFE_PP_", "u_summer.ctx_iteration[0]$_DFFE_PP_",
           "u_summer.ctx_iteration[1]$_DFFE_PP_", "u_summer.ctx_iteration[2]$_DFFE_PP_", "u_summer.ctx_iteration[3]$_DFFE_PP_",
