@@ -14,7 +14,7 @@ check_run = $(OPENROAD) -threads $(CI_THREADS) -exit -no_init -no_splash
 
 include tools/equiv.mk
 
-.PHONY: ci ci-function ci-mutants ci-layout ci-derivatives ci-lp ci-fast ci-metal ci-early check-slot check-slot-fast check-slot-metal check-placed check-floorplan-listed equiv-placed equiv-final equiv-eco equiv-metal check-floorplan check-targets scan-shift reset-xcheck
+.PHONY: ci ci-function ci-mutants ci-layout ci-derivatives ci-lp ci-fast ci-metal ci-early check-slot check-slot-fast check-slot-metal check-placed equiv-placed equiv-final equiv-eco equiv-metal check-floorplan check-targets scan-shift reset-xcheck
 
 # Four lanes side by side, with a thread each for the 15 cores: the sign-off command's mutants check (7),
 # its function checks (2), the design and bench checks of the derivative, the speed grade and the metal
@@ -52,7 +52,7 @@ ci-mutants:
 
 ci-layout:
 	$(MAKE) place THREADS=$(CI_THREADS)
-	$(MAKE) -j 1 check-placed check-floorplan-listed
+	$(MAKE) -j 1 check-placed check-floorplan
 	$(MAKE) -j 1 equiv-placed ci-early
 	$(MAKE) -j 1 test-model test-cases test-proofs test-array test-array-eco test-proofs-eco test-clocks \
 		test-clocks-eco test-pclk-stop test-pclk-stop-fast equiv-cell
@@ -71,11 +71,6 @@ equiv-placed: $(EQUIV_REF) $(EQUIV_DIR)/placed.v $(EQUIV_LIBS)
 
 check-floorplan:
 	DEF=$(PLACED_DEF) $(check_run) scripts/check_floorplan.tcl
-
-# CI holds the floorplan check's failed items to the listed misses: a new failure fails, and so does a listed
-# miss that is met again.
-check-floorplan-listed:
-	python3 scripts/listed_misses.py tests/listed_misses/floorplan.txt -- $(MAKE) -s --no-print-directory check-floorplan
 
 # The low-power derivative in the released second revision's slot: die, rows, pins, macro places and supply
 # wiring.
