@@ -82,11 +82,21 @@ $(METAL_EQUIV_DIR)/clu_ref.v: $(METAL_DESIGN_JSON) $(METAL_RTL_FILES) tools/equi
 	    --lib $(EQUIV_LIB_SOURCE)/fakeram7_64x256.lib --lib $(EQUIV_LIB_SOURCE)/fakeram7_128x64.lib \
 	    --remove-port scan_out --findings $(METAL_EQUIV_DIR)/clu_ref.findings -o $@ $(METAL_RTL_FILES)
 
-# The spare flops that the edit used keep their names in the layout. In the copy each takes the name of the
-# RTL register that it holds (build/metal/registers.txt), so that the checker pairs them.
-$(METAL_EQUIV_DIR)/final.v: FORCE
+# The spare flops that the edit used keep their names in the layout. In the copy each takes the instance name
+# that the patched RTL's synthesis gave the register that it holds, from the edit's list
+# (build/metal/registers.txt) and the register fates in the synthesis stages (ladder.txt). The hints name
+# registers by these instance names, cell-type suffix included, and a bare RTL name leaves them without a
+# guide, so the search finds no relation between the registers. The rule stops if a name is not found.
+METAL_LADDER := $(METAL)/synth/stages/ladder.txt
+
+$(METAL_EQUIV_DIR)/final.v: $(METAL)/synth/clu.v FORCE
 	@mkdir -p $(@D)
 	$(call equiv_netlist,$(METAL_FINAL)/clu.v,$@.plain)
-	awk '{ printf "s/^(\\s*\\S+\\s+)%s \\(/$$1\\\\%s  (/ and $$n++;\n", $$2, $$1 } END { print "END { exit 1 if $$n != " NR " }" }' \
-	    $(METAL)/registers.txt > $(@D)/rename.pl
-	test -s $(METAL)/registers.txt && perl -p $(@D)/rename.pl $@.plain > $@
+	test -s $(METAL)/registers.txt
+	awk -F '\t' 'NR == FNR { if ($$2 == "kept") instance[$$1] = $$3; next } \
+	    { split($$0, word, " ") } \
+	    !(word[1] in instance) { print "no kept register " word[1] " in $(METAL_LADDER)" > "/dev/stderr"; failed = 1; exit 1 } \
+	    { printf "s/^(\\s*\\S+\\s+)%s \\(/$$1 . q{\\\\%s  (}/e and $$n++;\n", word[2], instance[word[1]] } \
+	    END { if (!failed) print "END { exit 1 if $$n != " FNR " }" }' \
+	    $(METAL_LADDER) $(METAL)/registers.txt > $(@D)/rename.pl
+	perl -p $(@D)/rename.pl $@.plain > $@
