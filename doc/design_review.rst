@@ -99,7 +99,7 @@ Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test
        run, and the outline comes from routed area (about 227 x 175 um).
      - ``runs/placement.rst`` and ``runs/route.rst`` (placed cells and utilization after placement and
        after routing)
-     - closed: 53,031 placed cells at 49.1% (placement), 55,370 at 52.0% (routed), ``runs/placement.rst`` and ``runs/signoff.rst``; 55,372 at 51.98% in release 1.5
+     - closed: 53,031 placed cells at 49.1% (placement), 55,370 at 52.0% (routed), ``runs/placement.rst`` and ``runs/signoff.rst``; 54,171 at 51.68% in release 1.6
    * - R8
      - Hold buffers for the table inputs do not fit a 12 um channel (about 2,600 for a facing pair's 528
        inputs).
@@ -319,7 +319,7 @@ Bench runs are runs of ``tb/clu_tb.sv``, named by their plusargs. The array test
      - The no-convergence term is taken from the data input of ``u_sequencer.event_noconv``, a net with
        slack.
      - sign-off setup on the metal-only revision
-     - passes: worst setup +55.8 ps at SS in release 1.5, as the speed grade. On release 1.3's layout the
+     - passes: worst setup +55.8 ps at SS in release 1.6, as the speed grade. On release 1.3's layout the
        branched input of ``event_noconv`` went from +561.8 to +514.2 ps
    * - E9
      - New M2 and M3 wires at gate inputs may break antenna rules.

@@ -7,8 +7,8 @@ repository. Release 1.1 adds a low-power derivative of the second (section Low-p
 release 1.2 that derivative's speed grade at 1 GHz (section 1 GHz speed grade), and release 1.3 a revision
 of the speed grade made in metal alone (section Metal-only revision). The first revision is the
 design frozen at RTL freeze. The second carries the late change of the second stepping (specification,
-section Late change) and is the first one's routed layout with 114 cells added and
-6 removed by script, so the two have the same outline, pins, supply grid and clock tree. They differ in the
+section Late change) and is the first one's routed layout with 121 cells added and 6 removed by script
+(release 1.6), so the two have the same outline, pins, supply grid and clock tree. They differ in the
 record's iteration field and the ID register.
 
 Each revision is handed over in a folder of its own, ``build/clu/views`` and ``build/eco/views``, which
@@ -32,7 +32,7 @@ Outline and pins
    * - core
      - 228.852 by 176.04 um, 1.08 um inside the die on every side
    * - utilization
-     - 51.98% in the first revision and 52.01% in the second (release 1.5 runs)
+     - 51.68% in the first revision and 51.72% in the second (release 1.6 runs)
    * - macros
      - eight ``fakeram7_64x256`` in two rows along the north and south edges of the west 170 um, and two
        ``fakeram7_128x64`` east of them (see SRAM views and layout)
@@ -89,7 +89,7 @@ East edge, south to north, bits of ``rec_data`` unless named::
     64 42 122 119 118 1 41 39 63 40 32 31 30 62 29 28 27 26 61 25 60 24 59 6 23 22 95 7 97 91 92
     94 93 96 90 8 15 17 9 21 14 16 20 18 19 10 13 11 12
 
-South edge, west to east, the pins stand in the sorted order of their names, one track apart. The first 100
+South edge, west to east, the pins stand in the sorted order of their names, one track apart. The first 98
 run from x = 193.836 to 203.148 um: ``paddr[10]``, ``paddr[11]``, ``paddr[2]`` to ``paddr[9]``, ``pclk``,
 ``penable``, ``prdata`` (bits 0, 10 to 19, 1, 20 to 29, 2, 30, 31, 3 to 9), ``pready``, ``presetn``, ``psel``,
 ``pslverr``, ``pwdata`` (in the order of ``prdata``), ``pwrite``, ``scan_en`` and ``scan_out`` (bits 0, 10 to
@@ -154,16 +154,16 @@ the power of the workload's region traffic:
      - Run
    * - first
      - 13.7 mV (1.95%) on VDD, 15.7 mV (2.24%) on VSS, worst at ``u_energy_store.g_memory[0]``
-     - 59.90 mW
-     - release 1.5 run
+     - 59.94 mW
+     - release 1.6 run
    * - second
      - 1.95% on VDD, 2.24% on VSS, at the same place
-     - 59.74 mW
-     - release 1.5 run
+     - 59.79 mW
+     - release 1.6 run
 
 The drop in the chip's grid, from its supply to the block's M8 straps, adds to the block's own. The chip's
 grid may therefore take at most 0.76% of the supply (5.3 mV) on VSS and 1.05% (7.3 mV) on VDD, at every
-point of every strap, while the block draws about 86 mA (60.0 mW at 0.7 V).
+point of every strap, while the block draws about 86 mA (59.9 mW at 0.7 V).
 
 
 Clock
@@ -184,28 +184,28 @@ Clocking). The second revision keeps that tree and hangs its 15 new registers on
      - Second revision
    * - insertion at SS, latest sink (ps)
      - at most 350
-     - 223
-     - 224
+     - 229
+     - 229
    * - insertion at FF, latest sink (ps)
      - at most 350
-     - 146
-     - 146
+     - 150
+     - 150
    * - skew over the ``clk`` sinks at SS and FF (ps)
      - at most 80
-     - 16 and 16 over 7,238 sinks
-     - 16 and 16 over 7,253 sinks
+     - 22 and 19 over 7,238 sinks
+     - 22 and 19 over 7,253 sinks
    * - mean latency at SS, sign-off (ps)
      -
      - 204.5
-     - 204.7
+     - 204.6
    * - port registers against the mean arrival at SS (ps)
      -
-     - within 7
-     - within 7
+     - within 5.7
+     - within 8.0
 
-The insertion and skew rows are the targets checks of release 1.5, which take the latest arrival of the
-rising edge at each sink with the constraints' derates. The sign-off rows are from release 1.5's whole
-runs, and the mean latency at FF is 134 ps in both revisions. All of these hold with ``clk`` driven as the
+The insertion and skew rows are the targets checks of release 1.6, which take the latest arrival of the
+rising edge at each sink with the constraints' derates. The sign-off rows are from release 1.6's whole
+runs, and the mean latency at FF is 133 ps in both revisions. All of these hold with ``clk`` driven as the
 constraints drive every input, by a ``BUFx4_ASAP7_75t_R``, and a slower edge at the pin adds to them.
 
 The port budgets count from the mean clock arrival at the block's registers (interface document, section
@@ -216,8 +216,8 @@ and one later than the merger's shortens the setup budget of the record stream. 
 does the reverse. The router and the merger were matched to the specification's 350 ps cap.
 
 ``pclk`` enters on the south edge at x = 194.796 um and has a tree of its own. It is asynchronous to
-``clk`` in both modes, so the top does not balance the two. Its insertion is 121 ps at SS and 75 ps at FF,
-with 10 ps of skew at SS and 6 ps at FF over its 88 sinks, in both revisions (targets checks of release 1.5). The APB budgets count from
+``clk`` in both modes, so the top does not balance the two. Its insertion is 113 ps at SS and 72 ps at FF,
+with 7 ps of skew at SS and 7 ps at FF over its 88 sinks, in both revisions (targets checks of release 1.6). The APB budgets count from
 the mean ``pclk`` arrival at the bridge's registers, in the same way.
 
 
@@ -268,25 +268,26 @@ clocks.
      - Flops, second revision
    * - 0 to 14
      - ``clk``
-     - 481 each
-     - 481 each, but 485 in chain 3, 482 in chain 4, and 486 in chains 5 and 11
+     - 482 each, but 480 in chain 14
+     - 482 each, but 487 in chain 5, 492 in chain 10 and 480 in chain 14
    * - 15
      - ``pclk``
-     - 86
-     - 86
+     - 88
+     - 88
 
-The lengths are the chains of the first revision's layout and the places that the late change's script
-gives its 15 new registers (``runs/eco.rst``). Both clocks shift at 100 MHz, with ``scan_en`` held at 1 for
-the whole shift. A load of the longest chain takes 481 cycles in the first revision and 486 in the second
-(4.86 us). In shift every clock gate is open, and the SRAMs' chip and
-write enables are forced off, so the noise tables keep their contents. In functional operation ``scan_en``
-must be held at 0. The constraints tie it there, so nothing in that mode is timed with it toggling. The
-budgets of the scan ports in either mode are in the interface document, section Port timing.
+The lengths are the chains of the release 1.6 layouts, as the shift simulation traced them. The second
+revision's longer chains hold the 15 new registers that the late change's script places (``runs/eco.rst``).
+Both clocks shift at 100 MHz, with ``scan_en`` held at 1 for the whole shift. A load of the longest chain
+takes 482 cycles in the first revision and 492 in the second (4.92 us). In shift every clock gate is open,
+and the SRAMs' chip and write enables are forced off, so the noise tables keep their contents. In
+functional operation ``scan_en`` must be held at 0. The constraints tie it there, so nothing in that mode
+is timed with it toggling. The budgets of the scan ports in either mode are in the interface document,
+section Port timing.
 
 Each link runs from a flop's inverted output to the next flop's scan input, so the data are inverted at
 every flop. Pattern generation must take each chain's order and polarity from the hand-off netlist. No
 test patterns are delivered. The shift simulation through every chain of the routed netlist passed for both
-revisions (``SCAN PASS: 8347 bits compared over 16 chains`` and ``8492 bits``, release runs).
+revisions (``SCAN PASS: 8364 bits compared over 16 chains`` and ``8669 bits``, release 1.6 runs).
 
 
 Revisions
@@ -312,16 +313,16 @@ Software tells the revisions apart by the ID register at 0x000. Bits 15 to 8 hol
      - 107
    * - iteration field, clock to output at SS and FF
      -
-     - 317.2 ps and 193.7 ps (views of release 1.4; not read from release 1.5's)
+     - 334.2 ps and 202.9 ps (views of release 1.6)
    * - placed cells
-     - 55,372
-     - 55,476
+     - 54,171
+     - 54,286
    * - setup at SS and hold at FF, worst slack
-     - +77.8 ps and +8.5 ps
-     - +77.9 ps and +8.5 ps
+     - +67.9 ps and +8.8 ps
+     - +67.9 ps and +8.8 ps
 
-The iteration field's figure is from the views of release 1.4 (the latest of the five rising and falling
-clock-to-output arcs, at the views check's reference slew and load), and the others from the release 1.5
+The iteration field's figure is from the views of release 1.6 (the latest of the five rising and falling
+clock-to-output arcs, at the views check's reference slew and load), and the others from the release 1.6
 runs. Everything else at the ports is the same: the 317 ports, their pins, layers, positions and order,
 the outline, the supply pins and the port budgets. The merger must accept an iteration field of 0 from the
 first revision. Bits 127 to 105 of a record are 0 in both.
@@ -354,31 +355,31 @@ derivative's own views and netlist.
      - Second revision
      - Derivative
    * - insertion at SS and FF, latest sink (ps)
-     - 224 and 146
-     - 259 and 168
+     - 229 and 150
+     - 263 and 170
    * - skew over the ``clk`` sinks at SS and FF (ps)
-     - 16 and 16
-     - 27 and 25
+     - 22 and 19
+     - 33 and 26
    * - ``pclk`` insertion at SS and FF, skew at SS and FF (ps)
-     - 121 and 75, 10 and 6
-     - 120 and 75, 2 and 3
+     - 113 and 72, 7 and 7
+     - 106 and 67, 5 and 5
    * - placed cells, utilization
-     - 55,476, 52.01%
-     - 55,597, 52.12% (over the bound of 52.1% that it is held to)
+     - 54,286, 51.72%
+     - 53,384, 51.59% (within the bound of 52.1% that it is held to)
    * - scan chains
-     - 88 to 487 flops
+     - 88 to 492 flops
      - 88 to 483 flops
    * - setup at SS and hold at FF, worst slack (ps)
-     - +77.9 and +8.5
-     - +73.2 and +8.3
+     - +67.9 and +8.8
+     - +74.8 and +8.0
    * - power on the workload's region traffic (TT)
-     - 59.74 mW
-     - 38.43 mW
+     - 59.79 mW
+     - 38.40 mW
    * - static drop in the block, VDD and VSS
      - 1.95% and 2.24%
      - 1.47% and 1.68%
 
-The clock figures are the targets checks of release 1.5, the others its sign-off runs. The later clock
+The clock figures are the targets checks of release 1.6, the others its sign-off runs. The later clock
 leaves the port budgets as they are, since they count from the mean arrival at the block's registers, but
 the top must balance its clock to that arrival, as for the other revisions. The chip's grid may take the
 difference between the block's own drop and 3% of the supply, which is larger for the derivative.
@@ -420,34 +421,34 @@ It runs ``clk`` at 1.000 ns in functional mode (specification, section 1 GHz spe
      - 1.176 ns
      - 1.000 ns
    * - mean clock arrival at the registers at SS, which the port budgets count from
-     - 234 ps
+     - 229 ps
      - 246 ps
    * - insertion at SS and FF, latest sink (ps)
-     - 259 and 168
+     - 263 and 170
      - 276 and 180
    * - skew over the ``clk`` sinks at SS and FF (ps)
-     - 27 and 25
+     - 33 and 26
      - 32 and 29
    * - ``pclk`` insertion at SS and FF, skew at SS and FF (ps)
-     - 120 and 75, 2 and 3
+     - 106 and 67, 5 and 5
      - 108 and 69, 5 and 4
    * - placed cells, utilization
-     - 55,597, 52.12%
+     - 53,384, 51.59%
      - 54,271 and 554 spares, 51.88%
    * - scan chains
      - 88 to 483 flops
      - 89 to 484 flops
    * - setup at SS and hold at FF, worst slack (ps)
-     - +73.2 and +8.3
+     - +74.8 and +8.0
      - +55.8 and +8.5
    * - power on the workload's region traffic (TT)
-     - 38.43 mW
+     - 38.40 mW
      - 40.39 mW at 1 GHz
    * - static drop in the block, VDD and VSS
      - 1.47% and 1.68%
      - 1.55% and 1.77%
 
-Both columns are the targets checks and whole sign-off runs of release 1.5 (``runs/release.rst``). The chip's grid may take the difference between the block's own drop and 3% of
+Both columns are the targets checks and whole sign-off runs of release 1.6 (``runs/release.rst``). The chip's grid may take the difference between the block's own drop and 3% of
 the supply, 1.23% (8.6 mV) on VSS for the speed grade. Its views are written at 1.000 ns; a top that runs
 the part slower can take them as they are, since every path then has more room.
 
@@ -502,7 +503,7 @@ chip top:
      - 40.39 mW, 1.55% and 1.77%
      - 40.39 mW, 1.55% and 1.77%
 
-The figures are the targets checks and whole sign-off runs of release 1.5 (``runs/release.rst``). The
+The figures are the targets checks and whole sign-off runs of release 1.6 (``runs/release.rst``). The
 metal revision's views in ``build/metal/views`` passed the views check with the other four layouts.
 
 Using the pool for a later change
@@ -642,7 +643,7 @@ The typical view serves both corners, with twice the constraints' derate on the 
   FF, which the hold repair met with 35 ps of clock uncertainty at the SRAM clock pins in place of 10
 * the clock arrival at the SRAM clock pins, which are among the latest sinks, since the typical view
   gives their load
-* the power, of which 49.2 mW of 60.0 mW is in the SRAMs (release run of the first revision), and the
+* the power, of which 49.2 mW of 59.9 mW is in the SRAMs (release 1.6 run of the first revision), and the
   static drop, whose worst point is at an energy memory
 
 With no layout, the GDS holds the two masters as empty cells, placed as in the table. DRC and LVS took the
@@ -689,9 +690,9 @@ The top must apply the following with the models:
 
 * Resets. The reset pins carry no arc. The block bounds ``rst_n`` and ``presetn`` to 1,176 ps from the pin
   to the first stage of their synchronizers, with hold waived, and the hand-off constraints hold that bound
-  as a port delay. At the instance pin the top had 1,093.2 ps at SS and 1,135.3 ps at FF for ``rst_n``, and
-  1,114.1 and 1,144.5 ps for ``presetn``, with no hold check, in the views of release 1.4; these were not
-  read again from release 1.5's.
+  as a port delay. At the instance pin the top has 1,096.1 ps at SS and 1,134.4 ps at FF for ``rst_n``, and
+  1,112.1 and 1,143.7 ps for ``presetn``, with no hold check, in the first and second revisions' views of
+  release 1.6.
 * Crossings. The four bounds between ``clk`` and ``pclk`` lie inside the block, and no model arc crosses
   between the clocks, so a top that uses the models needs nothing for them. A top that times the netlist
   flat sources ``clu_MODE_inner.sdc`` under ``current_instance`` of the block, with its clocks named
@@ -702,32 +703,32 @@ The top must apply the following with the models:
   instance, where it derates checks elsewhere).
 * Port budgets. The hand-off constraints count the budgets from a virtual twin of each clock
   (``clk_at_registers``, ``pclk_at_registers``), whose early and late latency is the clock's arrival at the
-  block's registers at that corner (188.3 to 220.1 ps at SS and 122.8 to 141.9 ps at FF for ``clk`` in the
-  first revision of release 1.4; the constraints of each release's views carry their own). They hold at a
+  block's registers at that corner (194.4 to 226.0 ps at SS and 123.9 to 143.3 ps at FF for ``clk`` in the
+  first revision of release 1.6; the constraints of each release's views carry their own). They hold at a
   top with any netlist, since they name no inner pin. Timed with them, no port has more slack than in
-  sign-off, and ports come out up to 31.6 ps lower in the first revision, 22.9 ps in the second, 20.7 ps
+  sign-off, and ports come out up to 24.1 ps lower in the first revision, 24.0 ps in the second, 24.1 ps
   in the derivative and 35.0 ps in the speed grade and the metal revision (``make check-views`` on release
-  1.5's layouts), because a virtual clock shares no clock path with the launching registers.
+  1.6's layouts), because a virtual clock shares no clock path with the launching registers.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (views of release 1.5, ``make check-views``, first revision, functional mode)
+   * - Figure (views of release 1.6, ``make check-views``, first revision, functional mode)
      - SS
      - FF
-   * - record clock to output, worst (``rec_data[96]`` at SS, ``rec_data[92]`` at FF)
-     - 474.2 ps (second revision 474.5 ps)
-     - 270.5 ps (270.7 ps)
-   * - cell data setup plus clock insertion, worst (``cell_data[62]``)
-     - 206.9 ps (207.0 ps)
-     - 114.3 ps (114.3 ps)
+   * - record clock to output, worst (``rec_data[90]``)
+     - 391.9 ps (second revision 391.9 ps)
+     - 231.8 ps (231.8 ps)
+   * - cell data setup plus clock insertion, worst (``cell_data[47]``)
+     - 204.4 ps (204.4 ps)
+     - 116.5 ps (116.5 ps)
    * - clock insertion of ``clk``
-     - 210.8 ps (211.1 ps)
-     - 148.7 ps (148.9 ps)
+     - 218.7 ps (218.7 ps)
+     - 155.6 ps (155.6 ps)
    * - minimum period of ``clk``
-     - 1,105.7 ps (1,105.7 ps)
-     - 625.7 ps (625.7 ps)
+     - 1,116.1 ps (1,116.1 ps)
+     - 628.4 ps (628.4 ps)
 
 ``make check-views`` compares the pins of the models, the abstract and the netlist, the fast corner against
 the slow one, the modes, the derates, the exceptions and the hand-off constraints. The record of the views

@@ -774,10 +774,10 @@ Each new register joins a register of the first revision beside its own logic: t
 cycle counter, the context copy the converged bit of the context, and the record field the record's valid
 bit. It takes that register's site area, clock leaf and scan enable, and stands in front of it in its
 chain, so the clock tree gains only loads on leaves near the new logic and the chains stay within 500
-registers (the longest reaches 486). Existing cells are held in place while the new ones go to the nearest
-free sites, and only the nets whose pins changed are routed again. The block then holds 52.02% of its
-core. The outline is frozen, so the second revision is held to 52.1%, which leaves room for the 300 cells
-that the change may add. The figures are in the run record of the late change.
+registers (the longest reaches 492 in release 1.6). Existing cells are held in place while the new ones go
+to the nearest free sites, and only the nets whose pins changed are routed again. The block then holds
+51.72% of its core (release 1.6). The outline is frozen, so the second revision is held to 52.1%, which
+leaves room for the 300 cells that the change may add. The figures are in the run record of the late change.
 
 
 Low-power derivative

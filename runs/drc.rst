@@ -393,3 +393,43 @@ The metal change now lies in 39 windows (24 on release 1.4's layout), on M2, V1,
 draw still cannot be pointed at them (tool: the draw comes from a seed; the command's help was read again at
 release 1.5 and gives no setting for it). Not run on the new layouts: seeds 5 to 8, and the deck on the
 whole die.
+
+Release 1.6
+-----------
+
+The first revision, the second and the derivative were laid out anew from the new synthesis
+(``runs/release.rst``); the speed grade and the metal revision kept release 1.5's layouts, so their rows
+above still hold. Each new layout had the sign-off's default draw in its whole run in the clean checkout,
+with no violation. Seeds then ran in that checkout on the same GDS files from 05:08 on 2026-12-23, at 3
+threads, one or two at a time, with the command above. All gave PASS with no violation outside the rules
+that stock blocks break.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout (final DEF)
+     - Default draw
+     - Seed 2
+     - Seed 3
+     - Seed 4
+     - Windows checked
+   * - first revision (24dc8f6da329...)
+     - 46,789
+     - 45,620
+     - 47,977
+     - 45,042
+     - 174 of 432 (40.3%)
+   * - second revision (f3377d64257b...)
+     - 46,944
+     - 46,065
+     -
+     -
+     - 128 of 432 (29.6%)
+   * - derivative (ac372dc978ab...)
+     - 49,437
+     - 47,545
+     -
+     -
+     - 125 of 432 (28.9%)
+
+Not run on the new layouts: seeds 5 to 8, and the deck on the whole die.

@@ -487,3 +487,59 @@ the diagnosis and the fix.
      - 7,611 (first), 7,671 (derivative)
      - 55,372 (first), 54,271 and 554 spares (speed grade)
      - ``release.rst``
+   * - 2026-12-23 02:58 scratch layouts of release 1.5's RTL at high and at max synthesis effort, first
+       revision and derivative
+     - 9848201 with the synthesis effort changed
+     - 6
+     - routed; floorplan and targets checks pass on both builds (placed 51.15% and 51.10%, routed 51.68% and
+       51.59% on the first revision, 51.59% and 51.57% on the derivative); max gave 65 ps of clock skew
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 54,171 (high, first), 53,384 (high, derivative)
+     - ``release.rst``
+   * - 2026-12-23 03:06 release 1.6 layouts, every layout synthesized at high effort, in the working tree
+       and a scratch copy
+     - 08e2383
+     - 6
+     - first revision, derivative and speed grade routed; the late change stopped on bit 9 of the read data,
+       and the metal route found no clean source pin for two branches on the new speed grade
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 
+     - ``release.rst``
+   * - 2026-12-23 03:13 release 1.6 layouts with the late change's new bit 9 rule and the speed grade at
+       medium effort; slack and electrical checks of sign-off on the three new layouts
+     - dbc8f11
+     - 6
+     - all five routed; speed grade and metal revision equal to release 1.5's DEFs; slack and electrical
+       PASS on the first, second and derivative
+     - +67.9 (first, second), +74.8 (derivative)
+     - 0
+     - +8.8 (first, second), +8.0 (derivative)
+     - 0
+     - 
+     - 7,494 (first), 7,508 (second), 7,458 (derivative)
+     - 54,171 (first), 54,286 (second), 53,384 (derivative)
+     - ``release.rst``
+   * - 2026-12-23 04:11 release 1.6: ``make signoff`` with ``--record`` in a clean checkout with an empty
+       build folder, five whole sign-off runs and own checks in two lanes at 7 threads
+     - b0d4811
+     - 6
+     - all five SIGNOFF PASS and every own check passes, the metal revision's equivalence job among them;
+       first revision placed at 51.15%, derivative routed at 51.59%
+     - +67.9 (first, second), +55.8 (speed grade, metal)
+     - 0
+     - +8.0 (derivative)
+     - 0
+     - 0
+     - 7,494 (first), 7,458 (derivative)
+     - 54,171 (first), 53,384 (derivative), 54,271 and 554 spares (speed grade)
+     - ``release.rst``
