@@ -400,8 +400,8 @@ Release 1.6
 The first revision, the second and the derivative were laid out anew from the new synthesis
 (``runs/release.rst``); the speed grade and the metal revision kept release 1.5's layouts, so their rows
 above still hold. Each new layout had the sign-off's default draw in its whole run in the clean checkout,
-with no violation. Seeds then ran in that checkout on the same GDS files from 05:08 on 2026-12-23, at 3
-threads, one or two at a time, with the command above. All gave PASS with no violation outside the rules
+with no violation. Seeds 2 to 4 then ran in that checkout on the same GDS files from 05:08 to 07:16 on
+2026-12-23, at 3 threads, one or two at a time, with the command above. All gave PASS with no violation outside the rules
 that stock blocks break.
 
 .. list-table::
@@ -422,14 +422,14 @@ that stock blocks break.
    * - second revision (f3377d64257b...)
      - 46,944
      - 46,065
-     -
-     -
-     - 128 of 432 (29.6%)
+     - 48,166
+     - 45,180
+     - 174 of 432 (40.3%)
    * - derivative (ac372dc978ab...)
      - 49,437
      - 47,545
-     -
-     -
-     - 125 of 432 (28.9%)
+     - 50,514
+     - 47,674
+     - 172 of 432 (39.8%)
 
 Not run on the new layouts: seeds 5 to 8, and the deck on the whole die.
